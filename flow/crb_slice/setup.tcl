@@ -80,9 +80,10 @@ set pdn_straps {
     M6 0.288 0.096 5.4 0.513
 }
 # Straps over the register files, from each one's west edge. The first pair clears the M5 keep-out over the pin
-# column.
+# column. They are 0.12 um wide and twice as dense as wider ones would be: at 0.216 um the kit's wide via rule
+# covers the memories' whole 0.096 um M4 rail, and the deck forbids M4 of that height (M4.W.3).
 set memory_straps {
-    M5 0.216 0.072 1.35 0.6
+    M5 0.12 0.072 0.864 0.6
 }
 
 # PLACEMENT
