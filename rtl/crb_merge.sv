@@ -303,8 +303,21 @@ module crb_merge #(
   assign rel_keep   = ~out_keep_n;
 
   // CHECKS
+  // A random start leaves rst and the state undefined for a few cycles, and a random rst pulse there can reset
+  // this unit ahead of its inputs, so the checks begin only once rst has been high on eight edges in a row.
+  // Synthesis drops the count with the checks, so its start value serves simulation alone.
+  /* verilator lint_off PROCASSINIT */
+  bit [3:0] reset_edges = 4'd0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_edges != 4'd8) begin
+      reset_edges <= rst ? reset_edges + 4'd1 : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_edges == 4'd8 && !rst) begin
       assert (!(arrive_valid && count == COUNT_BITS'(QUEUE_DEPTH)))
         else $error("release queue overflow");
       assert (!(rl_valid != 4'b0 && (rl_valid & (rl_valid - 4'b1)) != 4'b0))

@@ -306,11 +306,24 @@ module slc_desc (
   end
 
   // CHECKS
+  // A random start leaves rst and the state undefined for a few cycles, and a random rst pulse there can reset
+  // this unit ahead of its inputs, so the checks begin only once rst has been high on eight edges in a row.
+  // Synthesis drops the count with the checks, so its start value serves simulation alone.
+  /* verilator lint_off PROCASSINIT */
+  bit [3:0] reset_edges = 4'd0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (!rst && alloc_valid) begin
+    if (reset_edges != 4'd8) begin
+      reset_edges <= rst ? reset_edges + 4'd1 : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_edges == 4'd8 && !rst && alloc_valid) begin
       assert (queued != 7'd64) else $error("slc_desc: allocation with every slot taken");
     end
-    if (!rst && retire) begin
+    if (reset_edges == 4'd8 && !rst && retire) begin
       assert (entry_credit) else $error("slc_desc: retire without an entry credit");
     end
   end

@@ -443,14 +443,27 @@ module slc_release (
   end
 
   // CHECKS
+  // A random start leaves rst and the state undefined for a few cycles, and a random rst pulse there can reset
+  // this unit ahead of its inputs, so the checks begin only once rst has been high on eight edges in a row.
+  // Synthesis drops the count with the checks, so its start value serves simulation alone.
+  /* verilator lint_off PROCASSINIT */
+  bit [3:0] reset_edges = 4'd0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (!rst && grant) begin
+    if (reset_edges != 4'd8) begin
+      reset_edges <= rst ? reset_edges + 4'd1 : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_edges == 4'd8 && !rst && grant) begin
       assert (beat_valid || !queue_empty) else $error("slc_release: grant with no beat to send");
     end
-    if (!rst && push) begin
+    if (reset_edges == 4'd8 && !rst && push) begin
       assert (queue_count != 3'(QUEUE_BEATS)) else $error("slc_release: output queue overflow");
     end
-    if (!rst && do_beat && ahead && at_end) begin
+    if (reset_edges == 4'd8 && !rst && do_beat && ahead && at_end) begin
       assert (last) else $error("slc_release: flush beat that is not the last");
     end
   end
