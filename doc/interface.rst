@@ -681,7 +681,8 @@ by the top next to the slice.
        length)
    * - ``cr_line``, ``cr_slot``
      - out
-     - one reorder line read out; one slot retired
+     - one reorder line read out, high in the cycle of its memory read;
+       one slot retired
    * - ``rl_avail``
      - out
      - one more release beat has been committed; its grant may come at the

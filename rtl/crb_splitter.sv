@@ -120,8 +120,8 @@ module crb_splitter (
   end
 
   // CREDITS
-  // Credit returns are registered next to each slice and again here.
-  logic [3:0]      line_return_near;
+  // Both returns are registered beside each slice by the top. Line returns take one more register here and
+  // slot returns two. Every cycle of line return keeps one more line out of the host's backlog.
   logic [3:0]      slot_return_near;
   logic [3:0]      line_return;
   logic [3:0]      slot_return;
@@ -132,14 +132,12 @@ module crb_splitter (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      line_return_near <= '0;
       slot_return_near <= '0;
       line_return      <= '0;
       slot_return      <= '0;
     end else begin
-      line_return_near <= cr_line;
       slot_return_near <= cr_slot;
-      line_return      <= line_return_near;
+      line_return      <= cr_line;
       slot_return      <= slot_return_near;
     end
   end
@@ -385,7 +383,9 @@ module crb_splitter (
     assign current[s] = current_read;
 
     // LINE CREDIT CHECK
-    assign candidate[s] = active[s] && line_credit[s] > 8'(current[s].lines_less);
+    // A line returned in this cycle counts at once, since its line has already been read out.
+    assign candidate[s] = active[s] && (line_credit[s] > 8'(current[s].lines_less)
+                                        || line_return[s] && line_credit[s] == 8'(current[s].lines_less));
   end
 
   // SLOT AND LINE ACCOUNTS

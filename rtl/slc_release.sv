@@ -217,7 +217,7 @@ module slc_release (
       rd_read <= 1'b0;
       rd_beat <= 1'b0;
     end else begin
-      cr_line <= op_read;
+      cr_line <= do_read;
       rd_read <= op_read;
       rd_beat <= op_beat;
     end
