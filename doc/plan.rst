@@ -286,25 +286,51 @@ The rate target is 64 bytes a cycle in on ``cpl_`` and out on ``rel_``,
 measured by the bench's sustained workload against the specification's
 figures ``bench_cpl_bytes_per_cycle`` and ``bench_rel_bytes_per_cycle``.
 
-The ``workload`` run gave 63.55 bytes per cycle on ``cpl_`` and 64.00 on
-``rel_`` (run record "Slice: first full sign-off"). The ``cpl_`` figure is
-under investigation. Its descriptors are aligned, so over a whole run both
-streams carry the same bytes, and the gap can come from the bytes held in
-the block at the window's ends as well as from the rate.
+The ``workload`` run gives 64.00 bytes per cycle on both streams at seed 1
+(bench of 4b689f8), and 63.96 to 63.99 on ``cpl_`` at seeds 2 to 5. The
+lower figures come from a few cycles in which the host has no completion
+due, because reads were posted late about 400 cycles before, for lack of
+line credits in all four slices at once. No unit stalls the read scheduler
+otherwise: tags, slots, the intake queues and the tag table's write buffer
+never held back a pick in the traced run at seed 1.
 
 Reorder lines against the round trip
-  A line is held from the post of its read until it is read out for release.
-  At one line a cycle, the 512 lines of the four slices cover 512 cycles of
-  hold. The pipeline takes about 20 to 30 of them (read header out, the
-  completion path up to the reorder read, and the credit return), which
-  leaves the round trip plus the reorder wait under about 480 cycles, as the
-  specification states. The sustained workload returns reads about 400
-  cycles after their post, out of order within 64 cycles, so the hold stays
-  within about 464 cycles. The margin is about 16 cycles, 3%, so a bubble at
-  retire, in the merge or in the scheduler shows directly in the figure.
-  One slice holds only 128 lines, so the full rate needs traffic spread over
-  the four slices, and the workload sends successive descriptors to slices 0
-  to 3 in turn.
+  A line is held from the pick of its read until its credit reaches the
+  read scheduler. A traced workload run at seed 1, on the RTL and bench
+  before commits b368e7b and 4b689f8, held each line 497.7 cycles on
+  average (469 to 543):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - segment
+       - cycles
+     * - pick to the header's acceptance
+       - 2.0
+     * - acceptance to the host's return
+       - 402.0
+     * - host backlog at full link load
+       - 30.5
+     * - first beat to the line's turn, pipeline and reorder wait
+       - 9.7
+     * - waiting for ``rel_``
+       - 48.5
+     * - read-out to the credit at the scheduler
+       - 6
+
+  Since then the credit takes 3 cycles (b368e7b), and the host returns reads
+  2 cycles sooner, at the specification's 368 to 431 cycles (4b689f8).
+
+  The release stream is no faster than the completion stream, so the queue
+  of released lines that builds at start-up never drains, and about 50 lines
+  wait for ``rel_`` throughout. The 512 lines therefore keep only about 30
+  lines of slack, which the random spread of returns uses up a few times in
+  a run. The credit path is as short as the pin registers allow: the slice
+  sends the credit in the cycle of the line's memory read, and the splitter
+  takes it through one register and counts a credit that arrives in the
+  cycle of a pick. One slice holds only 128 lines, so the full rate needs
+  traffic spread over the four slices, and the workload sends successive
+  descriptors to slices 0 to 3 in turn.
 
 Tags against the round trip
   A tag is held from the acceptance of its read header to the lookup of its
@@ -416,19 +442,23 @@ area is the cell area plus the macro area over a utilization of 54%:
 
 .. code-block:: text
 
-   core area = (cell area + 2,715.3 um2) / 0.54
+   core area = (cell area + scan swap + 2,715.3 um2) / 0.54
 
-The slice's first synthesis gave 19,072 cells and 3,043 um2, and the scan
-swap adds 457 um2, so the core is (3,043 + 457 + 2,715) / 0.54 = 11,509 um2
-(run record "Slice: first synthesis and placement"). The trial outline is
-84.096 by 142.83 um with a 1.08 um core margin, a core of 11,523 um2. The
-width is 584 steps of 0.144 um, set by the 1,094 south pins, and the height
-follows the cell area. In the routed slice, with 6,227 hold delay cells,
-sign-off measured 4,149 um2 of cells, 60.4% of the core (run record "Slice:
-first full sign-off").
+RTL freeze is at commit b368e7b. Synthesis of the frozen slice RTL gives
+19,147 cells of 3,050.4 um2 and 6,300 flops, and swapping every flop for
+its scan twin adds 6,300 x 0.0729 = 459.3 um2, so the core must hold
+6,225.0 um2 and is 11,527.8 um2 at 54%. The width is 584 steps of 0.144 um,
+set by the 1,094 south pins, so the core is 81.936 um wide, and the height
+is 11,527.8 / 81.936 = 140.69 um, which is 521.1 rows of 0.27 um. We round
+to 521 rows (140.67 um), which puts the utilization at 54.01%. With a
+1.08 um core margin the frozen slice outline is 84.096 by 142.83 um, a core
+of 11,525.9 um2. This equals the trial outline, which the first synthesis
+had derived the same way (run record "Slice: first synthesis and
+placement"), so no layout moves at the freeze.
 
-The frozen slice outline is entered here at RTL freeze, from the cell area
-of the netlist measured then.
+Hold delay cells, clock buffers and repair add to the cells after placement.
+In the first routed slice sign-off measured 4,149 um2 of cells, 60.4% of the
+core (run record "Slice: first full sign-off").
 
 The eight reorder memories stand in four columns of two against the north
 core edge, each with a pin channel on its west side, which is the pin side in
@@ -456,8 +486,9 @@ Top
    * - item
      - value
    * - die
-     - 449.28 x 236.79 um with the trial slice outline, 1.90 to 1 (run
-       record "Top: pin list, floorplan and the strip's height")
+     - 449.28 x 236.79 um, 106,385 um2, 1.90 to 1, frozen with the slice
+       outline at RTL freeze (b368e7b); first drawn for the trial outline
+       (run record "Top: pin list, floorplan and the strip's height")
    * - core margin
      - 1.08 um
    * - west column
@@ -478,7 +509,9 @@ The 0.144 um step is the common pitch of M3 (0.036 um) and M5 (0.048 um), so
 each slice's south pins land on the top's tracks. The y origin is also on the
 M4 pitch (0.048 um) and on the row height (0.27 um). The row stands against
 the north core edge. The die follows the slice outline and is fixed with it
-at RTL freeze.
+at RTL freeze: the slice's height plus the strip and both core margins gives
+236.79 um, and the west column, four slices at their pitch and the east
+margin give 449.28 um.
 
 The west column holds the ``dsc_``, ``cfg_``, clock, reset and scan pins,
 the splitter, tag pool and tag table, configuration, the ring writer's control
@@ -753,33 +786,35 @@ in flight, four times the 32 KB of reorder storage, so they never bind. At
 round trip stays under about 250 cycles instead of 500 (see Throughput and
 latency).
 
-The frozen outline of the slice and the top is entered at RTL freeze, with
-the run that measured the netlist.
+The frozen outline (see Floorplan) rests on the synthesis of the frozen RTL
+(b368e7b). The die areas of both levels, 12,011.4 um2 for the slice and
+106,385 um2 for the top, are goals in the sign-off configurations from the
+freeze on.
 
 Risks
 -----
 
-- The top's routed setup failed at the merge's clock gate enables, which
-  ``rel_ready`` reached in the same cycle (-137.7 ps at SS, run record "Top:
-  first route and the sign-off timing groups"). Commits 7b55a11 and 4a25062
-  take ``rel_ready`` and ``cpl_valid`` off every gate enable, and no layout
-  run has timed that RTL yet.
-- The grant loop spans about 288 um of the slice row in one cycle, and only
-  the top's routed timing covers it.
-- The top's chains do not yet run through the slices, so the block's scan is
-  unchecked.
-- The ``workload`` run gives 63.55 bytes per cycle on ``cpl_``, below the
-  target, and the cause is not known yet. The sustained rate has about 3%
-  of margin against the round trip.
+- The grant loop spans about 288 um of the slice row in one cycle. The top's
+  routed timing covers it, with the top's setup slack at a few tens of ps.
+- The sustained workload runs at full link load, where the release stream
+  is as fast as the completion stream, so about 50 released lines wait for
+  ``rel_`` throughout the steady window. With the line hold of about 495
+  cycles the 512 lines leave about 30 lines of slack, and the random spread
+  of returns uses it up a few times in a run. The workload gives 64.00 bytes
+  per cycle on ``cpl_`` at seed 1 and 63.96 to 63.99 at seeds 2 to 5 (bench
+  of 4b689f8). Only more reorder lines would remove this, and the memory
+  plan fixes them at 128 a slice.
 - With 256 tags, 64-byte reads run at about 35 bytes a cycle at the
   workload's round trip (estimate). At 64-byte reads the two tag table banks
   also run at full port load. No run measures this rate.
 - The top at 256 tags leaves about 4,400 cells under its limit of 54,000.
-- The slice's routed cells fill 60.4% of its core against the 54% planned,
-  mostly through hold delay cells. If the slice grows further, the row and
-  the die grow with it and the outline moves away from 2 to 1, in which case
-  the slices are widened instead.
+- The slice's routed cells fill about 60% of its core against the 54% of
+  the frozen netlist, mostly through hold delay cells, so the outline has
+  little room for later growth. A larger slice would widen the slices to
+  keep the die near 2 to 1.
 - The latency has one cycle of margin, and only if the slice announces a beat
   in the cycle of its fold.
 - The top's IR share depends on the chip's bump pitch, which the integration
-  notes state as an assumption. The top's sign-off IR has not run.
+  notes state as an assumption. The top's sign-off IR reads 2.41% against
+  its 2.5% share (run record "Top: first full sign-off and own checks"), so little margin
+  is left.
