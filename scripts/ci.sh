@@ -22,9 +22,10 @@ step() {
 }
 
 # FUNCTION
-# The slice is tested where it stands, by the top's bench, so both levels run the same bench.
-step "slice lock, design, bench, mutants" signoff run signoff/crb_slice.toml -j 8 --only lock,design,bench,mutants --out build/ci/crb_slice_function
-step "top lock, design, bench, mutants" signoff run signoff/crb_top.toml -j 8 --only lock,design,bench,mutants --out build/ci/crb_top_function
+# The slice is tested where it stands, by the top's bench, so both levels run the same bench. Coverage runs
+# from RTL freeze on.
+step "slice lock, design, bench, coverage, mutants" signoff run signoff/crb_slice.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/crb_slice_function
+step "top lock, design, bench, coverage, mutants" signoff run signoff/crb_top.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/crb_top_function
 
 # SLICE FLOW TO GLOBAL PLACEMENT
 step "slice flow and constraint checks" make ci-flow

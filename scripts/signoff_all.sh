@@ -26,9 +26,10 @@ step "slice to GDS and views" make gds-slice views-slice
 step "top to GDS" make gds-top
 
 # SIGN-OFF COMMAND
-# The slice first: the top's levels check reads the slice's own run.
-step "slice sign-off" signoff run signoff/crb_slice.toml -j 8 --out build/signoff/crb_slice
-step "top sign-off" signoff run signoff/crb_top.toml -j 4 --out build/signoff/crb_top
+# The slice first: the top's levels check reads the slice's own run. Each run writes its figures into
+# runs/signoff.csv, which is committed with the run's record.
+step "slice sign-off" signoff run signoff/crb_slice.toml -j 8 --record --out build/signoff/crb_slice
+step "top sign-off" signoff run signoff/crb_top.toml -j 4 --record --out build/signoff/crb_top
 
 # OWN CHECKS
 step "four-state reset" make reset-x
