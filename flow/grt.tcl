@@ -26,6 +26,9 @@ check_placement -verbose
 # A full route after repair: the incremental one left a few gcells over the reserve at this size, and takes as long.
 # Its log holds the final congestion table.
 global_route -verbose
+if {[info exists grt_repair]} {
+    source $grt_repair
+}
 
 save_stage 5_1_grt
 estimate_parasitics -global_routing

@@ -6,4 +6,7 @@ source flow/$block/eco.tcl
 
 # DETAILED ROUTE
 detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer
+if {[info exists route_repair]} {
+    source $route_repair
+}
 save_stage 5_route

@@ -84,6 +84,8 @@ set min_layer       M2
 set max_layer       M7
 set min_clock_layer M4
 set route_adjustment 0.1
+set grt_repair       flow/crb_top/grt_repair.tcl
+set route_repair     flow/crb_top/route_repair.tcl
 
 # POWER GRID
 # layer width spacing pitch offset
@@ -113,6 +115,8 @@ set setup_margin 10
 # Sign-off read hold at FF 5 ps below the flow's figure, and flat timing reads a slice's paths 4 to 6 ps worse still.
 set hold_margin  20
 set hold_buffer_percent 40
+# Nets within this share of the cells' slew limit are repaired to it, on global routes and again on extracted wires.
+set limit_margin 0.1
 
 # FILL
 # Fill comes in each flavour that the rows hold, since the filler must match the implant of its neighbours.
