@@ -41,3 +41,9 @@ run,block,stage,setup_worst_slack_ps,setup_tns_ps,hold_worst_slack_ps,overflow,d
 08_top_scan_route,crb_top,5_1_grt,-22.0,-56.9,-2.2,251,not routed,13685.2,M7 at 1.8 um over the slices
 08_top_scan_route,crb_top,6_final,19.6,0.0,9.8,251,0,13685.2,flow extraction; final layout; flat setup +19.6 and hold +2.0 at FF; skew 95.9 ps at SS
 09_top_first_signoff,crb_top,signoff,27.8,0.0,8.3,251,0,13501.5,full sign-off of the final layout with --record: OPEN; 23 checks pass; IR 2.41%; 12 slew pins; M4.W.3 inside the slices
+10_release,crb_slice,5_1_grt,39.0,0.0,19.3,25,not routed,4243.6,make signoff from a clean clone of 8b9d0b5; straps over the register files 0.12 um at 0.864 um
+10_release,crb_slice,6_final,64.1,0.0,18.8,25,0,4243.6,flow extraction
+10_release,crb_slice,signoff,64.4,0.0,18.4,25,0,4146.0,SIGNOFF PASS; IR 0.31%; no M4.W.3 in 36 windows
+10_release,crb_top,5_1_grt,24.3,0.0,6.0,237,not routed,13825.4,slew repair on the final global routes
+10_release,crb_top,6_final,15.4,0.0,11.0,237,0,13825.9,flow extraction; flat setup +15.4 and hold +11.1 at FF; skew 64.1 ps at SS
+10_release,crb_top,signoff,12.9,0.0,12.6,237,0,13642.3,run A: FAIL only on two pending rows that nothing failed under; 27 checks pass; IR 2.40%; no slew miss; no M4.W.3
