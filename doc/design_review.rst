@@ -22,16 +22,15 @@ Run status
 ----------
 
 Naming a run here says that the run aims at the case, not that it passes.
-On the RTL and bench of commit 3c3e228 all twelve runs of the top's
-testbench pass (``make bench``), and the sign-off command's bench, design
-and mutant checks pass at both levels (run record "Top: first full
-sign-off and own checks", and the CI run on a7da6b8). The slice's whole
-sign-off passed in run 07. The figures the testbench prints are 63.99 and
-64.00 bytes per cycle (``workload``, seed 1), 15 cycles of latency in all
-eight cases (``latency``) and 256 reads in flight (``tags``). The
-completion figure stays under the specification's 64.0 and is listed in
-``tb/pending``, as are the gate-level runs, in which a slice self-check
-fires in the first cycle from a random start.
+The release run (run record "Release: RTL freeze and make signoff from a
+clean checkout") rebuilt both levels from a clean clone of 8b9d0b5. The
+slice passed the whole sign-off command, and at the top every check passed
+but for two rows of ``tb/pending`` under which nothing failed any more. All
+twelve runs of the top's testbench pass on the RTL and on both netlists from
+random starts. The testbench prints 64.00 bytes per cycle in and out
+(``workload``, seed 1), 15 cycles of latency in all eight cases
+(``latency``) and 256 reads in flight (``tags``). At seeds 2 to 5 the
+completion figure is 63.96 to 63.99, which ``tb/pending`` lists.
 
 First and second review of the plan
 -----------------------------------
@@ -67,9 +66,9 @@ First and second review of the plan
      - serious
      - Lines are taken per read at post and returned at read-out. Each slice
        has an intake queue of four and the scheduler is round robin.
-     - ``workload``: 63.55 bytes per cycle on ``cpl_`` and 64 on ``rel_``
-       (run record "Slice: first full sign-off"). The ``cpl_`` figure misses
-       64 and is listed in the plan's Risks.
+     - ``workload``: 64.00 bytes per cycle on ``cpl_`` and ``rel_`` at seed
+       1 in the release run, and 63.96 to 63.99 on ``cpl_`` at seeds 2 to 5
+       (bench of 4b689f8), which the plan's Risks and ``tb/pending`` list.
    * - DR-4. A poisoned first completion of a split read closed the read,
        and the later completions wrote into newer descriptors.
      - serious
@@ -131,38 +130,42 @@ First and second review of the plan
        cut.
      - The top's global routes (run record "Top: pin list, floorplan and the
        strip's height"): 70 tracks of overflow, confined to the memory pin
-       edges. The top's first detailed route left no violation (run record
-       "Top: first route and the sign-off timing groups").
+       edges. The release run's global route left 237 tracks of overflow
+       and its detailed route no violation, and sign-off's routing check
+       passed (run record "Release: RTL freeze and make signoff from a clean
+       checkout").
    * - DR-12. With one source point per bump, the top's drop exceeded its
        2.5% share.
      - serious
      - Sources on the M9 straps under each 16 um pad, with the bump pitch
        stated in the integration notes. M8 and M9 are widened over the
        slice row if needed.
-     - Sign-off IR of the slice: 0.27% on VDD and 0.25% on VSS against 0.5%
-       (run record "Slice: first full sign-off"). The top's sign-off IR has
-       not run.
+     - Sign-off IR in the release run: the slice 0.31% on VDD and 0.29% on
+       VSS against 0.5%, the top 2.40% and 2.33% against 2.5% (run record
+       "Release: RTL freeze and make signoff from a clean checkout").
    * - DR-13. An 88 um slice pitch put slice pins off the M3 and M5 tracks.
      - minor
      - Every slice origin on a 0.144 um step (pitch 96.048 um).
-     - The ``slice_row`` check passed on the top's placement (run record
-       "Top: first placement and tree at SS").
+     - The ``slice_row`` check passed on the release run's layout, with
+       channels of 11.952 um (run record "Release: RTL freeze and make
+       signoff from a clean checkout").
    * - DR-14. A scan chain entering ``u_slice0`` from a west pin missed the
        slice's input budget.
      - minor
      - Every chain starts and ends in the top's west region.
-     - The scan shift simulation (run record "Own checks: scan shift, flat
-       timing and clock skew") passes in the slice and fails at the top,
-       whose chains do not yet run through the slices. Open.
+     - The scan shift simulation of the release run passes through all 16
+       top chains, each from the west region through the four slices and
+       back, and the top's timing in mode ``func`` passes (run record
+       "Release: RTL freeze and make signoff from a clean checkout").
    * - DR-15. The top's worst leg to a slice left no margin in a 0.45 ns
        outside budget.
      - minor
      - Budgets of 0.65 ns outside and 0.35 ns inside the slice, and a
        pipeline register on any top path with more than about 250 um of
        wire.
-     - Flat timing with extracted parasitics (same run record): the setup
-       misses start at ``rel_ready`` inside the top, and no slice port path
-       fails.
+     - Flat timing with extracted parasitics across both levels in the
+       release run: setup +15.4 ps at SS and hold +11.1 ps at FF (run record
+       "Release: RTL freeze and make signoff from a clean checkout").
    * - SR-1. The pool used tag values 0 to 255, which PCIe 10-bit tags
        forbid. A completer with 8-bit tags returns 0x105 as 0x005, which
        would land on tag 0x005's read.
