@@ -103,6 +103,30 @@ a8b9f8a).
 The worst setup path runs from the tag table's read data to the enable of the clock gate ``u_line_gate`` in the
 completion steering (+12.9 ps), a clock gating check.
 
+Top, run B
+----------
+
+With both rows removed we ran the top's sign-off command again on the same build, from a clone of a8b9f8a, whose
+bench also holds the new tests for the surviving mutants, with ``signoff run signoff/crb_top.toml -j 4 --record``.
+It took 88 minutes.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 828 s
+   PASS  slack        36 of 36 items passed, 838 s
+   PASS  ir           2 of 2 items passed, 2618 s
+   PASS  gatesim      24 of 24 items passed, 3329 s
+   PASS  mutants      2 of 2 items passed, 5023 s
+   PASS  drc          3 of 3 items passed, 5218 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS crb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure equals run A's, since the layout is the same. The mutant check caught 30 of 30 and 19 of 20 with the
+new bench, against 29 of 30 and 16 of 20 in run A. The slice's PASS of this release run is the one that the levels
+check found. The slice's own run used the bench of 8b9d0b5; the bench of a8b9f8a passes the slice's bench,
+coverage and mutant checks in runs of their own (the testbench notes, section Results).
+
 Own checks
 ----------
 
