@@ -20,7 +20,8 @@ $(SLICE_LEF): $(SLICE_BUILD)/views/$(SLICE)_ss.lib ;
 
 TOP_COMMON = flow/common.tcl $(TOP_SETUP) $(TOP_SDC) $(SLICE_VIEWS)
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top gds-top picture-top early-top top \
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top gds-top picture-top views-top handoff \
+        early-top top \
         check-pins check-slice-row check-slice-utilization check-slvt check-floorplan-top check-floorplan-slice \
         check-scan-slice check-scan-top check-flat-timing check-skew checks-top clean-top
 
@@ -82,6 +83,34 @@ top: gds-top
 picture-top: $(TOP_BUILD)/6_final.odb
 	$(TOP_ENV) PICTURE_DEF=$(TOP_BUILD)/6_final.def PICTURE_PNG=$(TOP_BUILD)/6_final.png $(VIEWER_RUN) flow/$(TOP)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 	convert $(TOP_BUILD)/6_final.png -resize 1000x -colors 64 $(TOP_BUILD)/6_final_small.png
+
+# VIEWS
+# The top's abstract and timing views, one corner a session as the slice's.
+$(TOP_BUILD)/views/$(TOP)_%.lib: $(TOP_BUILD)/6_final.odb $(SLICE_VIEWS) flow/views.tcl
+	mkdir -p $(@D)
+	$(TOP_ENV) CORNERS=$* VIEW_CORNER=$* $(PNR_RUN) -log $(TOP_BUILD)/logs/7_views_$*.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(TOP_BUILD)/logs/7_views_$*.log; exit 1; }
+
+views-top: $(TOP_BUILD)/views/$(TOP)_ss.lib $(TOP_BUILD)/views/$(TOP)_tt.lib $(TOP_BUILD)/views/$(TOP)_ff.lib
+
+# HAND-OFF
+# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, the south pin list and the flat timing reports.
+HANDOFF = build/handoff
+
+handoff: gds-top views-top gds-slice views-slice check-flat-timing
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/$(TOP) $(HANDOFF)/$(SLICE) $(HANDOFF)/flat_timing
+	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/$(TOP)/$(TOP).gds
+	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/$(TOP)/$(TOP).v
+	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/$(TOP)/$(TOP).spef
+	cp $(TOP_BUILD)/views/$(TOP).lef $(TOP_BUILD)/views/$(TOP)_*.lib $(HANDOFF)/$(TOP)/
+	cp $(TOP_SDC) constraints/south_pins.csv $(HANDOFF)/$(TOP)/
+	cp $(SLICE_BUILD)/6_final.gds $(HANDOFF)/$(SLICE)/$(SLICE).gds
+	cp $(SLICE_BUILD)/6_final.v $(HANDOFF)/$(SLICE)/$(SLICE).v
+	cp $(SLICE_BUILD)/6_final.spef $(HANDOFF)/$(SLICE)/$(SLICE).spef
+	cp $(SLICE_LEF) $(SLICE_BUILD)/views/$(SLICE)_*.lib $(HANDOFF)/$(SLICE)/
+	cp constraints/$(SLICE).sdc $(HANDOFF)/$(SLICE)/
+	cp -r $(TOP_CHECKS)/flat/reports/. $(TOP_CHECKS)/flat_timing.log $(HANDOFF)/flat_timing/
+	@ls -R $(HANDOFF)
 
 early-top: $(TOP_BUILD)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/3_place.def
