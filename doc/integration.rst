@@ -5,12 +5,14 @@ Cymophane-CRB sits between the DMA read engine, the PCIe controller behind the
 host hub, and the transmit packet pipeline. It is delivered as one hard block,
 ``crb_top``, 449.28 by 236.79 um in ASAP7, with four instances of the hard
 partition ``crb_slice`` inside. It runs on ``core_clk`` alone at 1.0 GHz. The
-outline is the current estimate and is fixed at RTL freeze (see the
-Cymophane-CRB plan, section Floorplan).
+outline was fixed at RTL freeze (see the Cymophane-CRB plan, section
+Floorplan).
 
-The top has been routed once, with slice views from the slice flow's tree
-stage, and has not been signed off. Budgets and pin positions are as
-constrained, and power figures are estimates.
+Both levels pass the sign-off command on the layout of the release run (run
+record "Release: RTL freeze and make signoff from a clean checkout"), and
+flat timing across both levels meets at SS and FF. The register files and the
+top's memories have typical timing views only, so timing and power figures
+that rest on them are estimates.
 
 Top ports
 ---------
@@ -223,10 +225,10 @@ shift.
 
 In the routed slice the 6,300 scan flops form 12 chains of 394 and 4 of 393.
 The four chains of 393 (0, 4, 8 and 12) invert the data between the slice's
-``scan_in`` and ``scan_out``, and the others do not (run record "Own checks:
-scan shift, flat timing and clock skew"). The top's chains do not yet run
-through the slices, so the block's chain lengths are given here once they
-do.
+``scan_in`` and ``scan_out``, and the others do not. At the top each chain holds 2,784 to
+2,790 flops: about 121 in the west region, 393 or 394 in each slice, and
+about 1,091 on the way back, with a lockup latch at each of its five segment
+boundaries (release run).
 
 Power
 -----
@@ -237,8 +239,9 @@ sources at the points of the M9 straps under each pad. A coarser bump pitch
 or a pad off the straps invalidates the top's IR result.
 
 The static drop limit of 3% per rail is split as 0.5% inside a slice and 2.5%
-at the top. We estimate about 170 mW for the block at 1.6 W/mm2 on average.
-That is an estimate, not a run.
+at the top. Sign-off reads 390 mW for the block on the sustained workload,
+352 mW of it in the memories at the specification's analysis powers, and a
+drop of 2.40% on VDD and 2.33% on VSS at the top (release run).
 
 Layers
 ------
@@ -252,7 +255,7 @@ Layers
 Hand-off views
 --------------
 
-.. list-table:: Views (none built for the top yet)
+.. list-table:: Views (``make handoff`` gathers them in ``build/handoff``)
    :header-rows: 1
    :widths: 25 75
 
@@ -273,5 +276,5 @@ Hand-off views
    * - SDC
      - constraints of modes ``func`` and ``shift``
 
-The slice's views (LEF and Liberty at SS, TT and FF) already have make
-targets. The top's views come from the same steps once its flow runs.
+The flat timing reports of both modes at SS and FF and the south pin list
+are handed over with the views.
