@@ -127,6 +127,25 @@ new bench, against 29 of 30 and 16 of 20 in run A. The slice's PASS of this rele
 check found. The slice's own run used the bench of 8b9d0b5; the bench of a8b9f8a passes the slice's bench,
 coverage and mutant checks in runs of their own (the testbench notes, section Results).
 
+Whole run of 0631a05
+--------------------
+
+We ran ``make signoff`` once more from a fresh clone of 0631a05, with an empty build folder and the rows removed.
+Every layout stage gave the same figures as in the release run, and both levels passed, with every own check. It
+took 112 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS crb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   --- slice sign-off: pass (568 s)
+   SIGNOFF PASS crb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   --- top sign-off: pass (5421 s)
+   --- flat timing: pass (47 s)
+   --- clock skew: pass (25 s)
+   14 passed, 0 failed
+
+Its figures in ``runs/signoff.csv`` equal those of the release run.
+
 Own checks
 ----------
 
