@@ -74,9 +74,3 @@ reason = "the layout swaps every flop for its scan twin after the floorplan and 
 [power]
 mode = "func"
 
-# OUTLINE
-# The outline frozen at RTL freeze from 54% utilization of the frozen netlist (84.096 x 142.83 um).
-[[goal]]
-figure = "die_area_um2"
-min = 12010.4
-max = 12012.4

@@ -84,9 +84,3 @@ names = [
 ]
 reason = "cpl_be is not used, since every line of a read arrives whole in one beat, and only the completion header fields in the specification's Completion header fields used table are read"
 
-# OUTLINE
-# The die frozen with the slice outline at RTL freeze (449.28 x 236.79 um).
-[[goal]]
-figure = "die_area_um2"
-min = 106384.0
-max = 106386.0
