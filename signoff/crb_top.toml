@@ -15,6 +15,12 @@ sdc = ["constraints/crb_top.sdc"]
 name = "shift"
 sdc = ["constraints/crb_top.sdc"]
 
+# POWER
+# The workload run plays five workloads in turn, and the activity is taken over the first one's steady window.
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 # TOP MEMORIES
 [[macro]]
 name = "fakeram7_256x34"
