@@ -85,8 +85,12 @@ picture-top: $(TOP_BUILD)/6_final.odb
 	convert $(TOP_BUILD)/6_final.png -resize 1000x -colors 64 $(TOP_BUILD)/6_final_small.png
 
 # VIEWS
-# The top's abstract and timing views, one corner a session as the slice's.
-$(TOP_BUILD)/views/$(TOP)_%.lib: $(TOP_BUILD)/6_final.odb $(SLICE_VIEWS) flow/views.tcl
+# The top's abstract and timing views, one corner a session as the slice's. Each corner links the slice's view of
+# the same corner, and the abstract is written in the session of the slow view.
+TOP_LEF = $(TOP_BUILD)/views/$(TOP).lef
+$(TOP_LEF): $(TOP_BUILD)/views/$(TOP)_ss.lib ;
+
+$(TOP_BUILD)/views/$(TOP)_%.lib: $(TOP_BUILD)/6_final.odb $(SLICE_VIEWS) $(SLICE_BUILD)/views/$(SLICE)_%.lib flow/views.tcl
 	mkdir -p $(@D)
 	$(TOP_ENV) CORNERS=$* VIEW_CORNER=$* $(PNR_RUN) -log $(TOP_BUILD)/logs/7_views_$*.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(TOP_BUILD)/logs/7_views_$*.log; exit 1; }
 
