@@ -333,6 +333,13 @@ run_census {
         puts $channel [format "%8d %s" $count $units]
     }
     puts $channel ""
+    puts $channel "logic cells between ports, slice pins and memories only"
+    foreach inst $instances {
+        if {[dict exists $owner $inst] && [dict get $owner $inst] eq "ports only"} {
+            puts $channel "  [$inst getName] [[$inst getMaster] getName] from [join [feeding $inst] +] to [join [reached $inst] +]"
+        }
+    }
+    puts $channel ""
     puts $channel "cells from which no path leads to an output port, a memory or a slice: [llength $idle]"
     foreach inst $idle {
         puts $channel "  [$inst getName] [[$inst getMaster] getName]"
