@@ -666,70 +666,85 @@ Verification and sign-off
   placement with its constraint, macro and supply checks, the equivalence
   check of that netlist, and the early sign-off of each level.
 
-Changes against the architecture
---------------------------------
+Protocol decisions
+------------------
 
-The specification settled the following points differently from the
-Cymophane-CRB architecture. Each stands in the specification, and the design
-review lists the case behind it.
+The following points of the specification shape the design beyond its ports.
+Each is listed with its reason, and the design review lists the case behind
+it.
 
 - Tag values. Tag index ``i`` goes on the wire as ``i + 256``, so the values
-  start at 256 (256 to 511 with 256 tags) and a completion with any other
-  value is unexpected. The architecture (section Data flow) used values
-  from 0.
-- Tag count. ``NUM_TAGS`` is 256, where the architecture (section Data flow)
-  has 512. The choice is derived in Size at first synthesis.
-- Quarantine after reset. The first three ticks after reset come at twice
-  the longest period that ``CPL_TIMEOUT`` can hold.
-  ``COMMAND.QUARANTINE_RELEASE`` frees every quarantined tag after a cold
-  start and restarts the prescaler at ``P``. The quarantine rests on the
-  system rule that every completion arrives within ``5P`` cycles of its
-  read's header. The architecture (section Data flow) used one period at the
-  register's reset value.
-- Header formats. Read and write headers use 3 DW below 4 GB and 4 DW above.
-  The architecture (section Interfaces) sent every read header as 4 DW.
-- Bitmap clear. There is no clear write. Allocation sets a fresh flag of the
-  slot, a fold for a fresh slot writes the whole word, and a read of a fresh
-  slot gives zeros. Allocation reaches the slice at least 10 cycles before
-  the earliest fold for the slot.
+  run from 256 to 511 with 256 tags and a completion with any other value is
+  unexpected. Tag bits 9 and 8 are then never both zero, as PCIe requires of
+  10-bit tags.
+- Tag count. ``NUM_TAGS`` is 256, the count that keeps the top within its
+  size limit (see Size at first synthesis).
+- Quarantine after reset. Every tag is in quarantine after reset, and the
+  first three ticks come at twice the longest period that ``CPL_TIMEOUT`` can
+  hold. A read posted before the reset can live for up to six ticks of the
+  longest period, so a late completion for it is dropped even when software
+  had set a longer timeout than the reset value. After a cold start or a link
+  reset, when no completion can be on its way,
+  ``COMMAND.QUARANTINE_RELEASE`` frees every quarantined tag and restarts the
+  prescaler at ``P``. The quarantine rests on the system rule that every
+  completion arrives within ``5P`` cycles of its read's header.
+- Header formats. Read and write headers use 3 DW below 4 GB and 4 DW above,
+  as PCIe requires.
+- Bitmap clear. The bitmap memory's one write port serves the folds, so there
+  is no clear write. Allocation sets a fresh flag of the slot, a fold for a
+  fresh slot writes the whole word, and a read of a fresh slot gives zeros.
+  Allocation reaches the slice at least 10 cycles before the earliest fold
+  for the slot.
 - Release handshake. The slice announces beats on ``rl_avail`` and the top
   grants them on ``rl_ready``. A granted beat arrives exactly 2 cycles after
   the grant at the slice pin, and the top grants at most one beat a cycle
-  over the four slices, so the merge needs no buffer per slice. Its output
-  queue holds six beats, where the architecture (section Data flow) has
-  about four.
-- Error lines. The slice keeps an error mark per reorder line. A poisoned
-  write sets it, a clean write clears it, and an error fold sets it on the
-  lines of its range that have not arrived. A marked line is released as zero
-  bytes and every beat that carries one of its bytes has ``rel_err`` set.
+  over the four slices, so one merge register serves them all and the merge
+  needs no buffer per slice. The output queue holds six beats, because a
+  grant takes five cycles to reach it (see Release grants).
+- Error lines. A line marked with an error is released as zero bytes, and
+  every beat that carries one of its bytes has ``rel_err`` set, so the slice
+  keeps an error mark per reorder line. A poisoned write sets it, a clean
+  write clears it, and an error fold sets it on the lines of its range that
+  have not arrived.
 - Error folds. The top sends a read's error fold only between completions
   of that read, never between the beats of one. A line that is written but
   not yet folded counts as arrived in any slot but the head, so a fold in
   between could retire the slot under the completion.
-- Ring size. The block has no consumer index. The driver of the DMA read
-  engine must never have more descriptors of a queue outstanding than its ring
-  holds, and the block does not check.
-- Ring enable. Only a change of an enable bit from 0 to 1 starts a ring.
-  Software disables a ring only once all its entries are written, and clears
-  the ring's memory before enabling it. Entries discarded at a disable are
-  counted.
-- Sustained workload. Full rate is specified for traffic spread over the
-  slices and for 4 KB descriptors at 64-byte aligned addresses. The workload
-  sends successive descriptors to slices 0 to 3 in turn with a random queue
-  within each slice.
-- Latency. The top registers each slice port next to the slice, so the path
-  has 15 registers, one more than the architecture's budget of 14.
+- Ring size. The block cannot see how far the host has read a ring, so it
+  has no consumer index and does not check for overflow. The driver of the
+  DMA read engine both posts the descriptors and consumes the entries, and it
+  keeps the descriptors outstanding on a queue within the size of its ring.
+- Ring enable. Only a change of an enable bit from 0 to 1 starts a ring, at
+  entry 0 with phase 1, so a write of ``RING_ENABLE`` leaves the rings that
+  are already running alone. The host finds new entries by their phase bit,
+  so software clears the ring's memory before enabling it. Software disables
+  a ring only once all its entries are written, and entries discarded at a
+  disable are counted.
+- Sustained workload. One slice holds only 128 of the 512 reorder lines, and
+  an unaligned 4 KB descriptor needs 65 completion beats for 64 release
+  beats. Full rate is therefore specified for traffic spread over the slices
+  and for 4 KB descriptors at 64-byte aligned addresses. The workload sends
+  successive descriptors to slices 0 to 3 in turn with a random queue within
+  each slice.
+- Latency. The top registers each slice port next to the slice, which puts
+  15 registers on the path against the specification's limit of 16 (see
+  Throughput and latency).
 
 Size at first synthesis
 -----------------------
 
+The specification estimates 22,000 cells a slice and 18,000 at the top. The
+locked limits plan 44,000 and 36,000, twice each estimate, because synthesis
+settings alone move the count by about half. These planned sizes are
+ceilings, not targets that the design misses. The sign-off size check
+accepts a synthesized netlist of up to 1.5 times the planned size, 66,000
+cells a slice and 54,000 at the top.
+
 Both levels were synthesized at full size, the top with the slices as black
 boxes. The top's counts are logic cells without buffers and ties, from its
-synthesis at each value of ``NUM_TAGS``. These runs have no record under
-``runs/``, and commit ef9af82 quotes the figures at 512 and 256 tags. The
-slice's count is the cells after synthesis in its sign-off run. The sign-off
-limits plan 44,000 cells a slice and 36,000 at the top, and synthesis may
-reach 1.5 times these, so the top must stay under 54,000.
+synthesis at each value of ``NUM_TAGS`` (run record "Size at first synthesis
+and the tag count"). The slice's count is the cells after synthesis in its
+sign-off run.
 
 .. list-table:: Cells at first synthesis
    :header-rows: 1
