@@ -783,19 +783,30 @@ The rework held register stages inverted where their output feeds the next
 stage, and shared one merge register between the slice pairs.
 
 The slice came in under its estimate, so the whole excess is the top's.
-Three things make it:
+Three causes were named at first synthesis, and the census of the frozen
+netlist below gives their figures:
 
 - The kit's flops have an inverted output only, so a register whose
   polarity synthesis keeps costs about two cells, a flop and an inverter.
-- The release merge holds six queue beats, because a grant takes five
-  cycles to reach the queue, where the estimate counted about four.
-- The tag pool keeps the state of every tag in flops, so the top grows with
-  ``NUM_TAGS``.
+  5,073 of the top's cells (9.7%) are inverters straight after a register.
+- The release merge holds six queue beats of 544 bits, 3,264 registers,
+  because a grant takes five cycles to reach the queue, where the estimate
+  counted about four.
+- The tag pool keeps the state and age of every tag in flops, so the top
+  grows with ``NUM_TAGS``. At 256 tags the pool has 1,211 registers and
+  8,264 logic cells, 18.2% of the top.
+
+The census shows a fourth cause that outweighs these. The top's registers
+alone, 19,403, exceed its whole estimate, and 11,104 of them hold 512-bit
+beats. The top's registers on the latency path (registers 1 to 5 and 13 to
+15, see Throughput and latency) are each 512 or 544 bits wide, and registers
+5 and 13 stand once per slice, which makes 7,328. The merge queue adds 3,264
+and the posted write register 512.
 
 At 512 tags the top fails its limit even after the rework, by about 4,100
 cells. 384 and 256 tags both fit, and 256 gives the total nearest the
-planned 106,000 within the legal range of 256 to 768, so ``NUM_TAGS`` is 256
-(commit ef9af82). At the default 512-byte reads the 256 tags cover 128 KB
+planned 106,000 within the range of 256 to 768 that the specification
+accepts, so ``NUM_TAGS`` is 256 (commit ef9af82). At the default 512-byte reads the 256 tags cover 128 KB
 in flight, four times the 32 KB of reorder storage, so they never bind. At
 64-byte reads they cover 16 KB, which keeps the full rate only while the
 round trip stays under about 250 cycles instead of 500 (see Throughput and
@@ -805,6 +816,256 @@ The frozen outline (see Floorplan) rests on the synthesis of the frozen RTL
 (b368e7b). The die areas of both levels, 12,011.4 um2 for the slice and
 106,385 um2 for the top, are goals in the sign-off configurations from the
 freeze on.
+
+Cells at the release
+~~~~~~~~~~~~~~~~~~~~
+
+The frozen RTL synthesizes to 52,102 cells at the top and 19,147 in the
+slice, and the routed databases hold 92,472 and 27,653 cells (release build
+of 0631a05, run record "Release: RTL freeze and make signoff from a clean
+checkout", section Whole run of 0631a05). ``make cell-census`` reads the
+synthesized netlists and routed databases of a build as they stand and
+writes the tables below to ``build/crb_top/census``. The figures here come
+from its run on the release build.
+
+Synthesis writes a flat netlist. Registers, clock gates and memories keep
+their RTL instance paths in it, but logic cells get made-up names, so the
+census gives each logic cell the unit whose registers, clock gates or
+memories its output reaches through logic. A cell that reaches two or more
+units is counted as shared. One that reaches only ports, slice pins or the
+slice's memories takes the unit of the registers that feed it. Clock gates
+count with their unit.
+The slice registers its ports inside its units, so ``crb_slice`` itself holds
+only its two reset registers. The specification gives only each level's
+total, so the table gives each unit's share of its level's synthesized cells
+instead of a share of the estimate.
+
+.. list-table:: Synthesized cells by unit (release build of 0631a05)
+   :header-rows: 1
+   :widths: 38 8 12 12 16 14
+
+   * - unit
+     - level
+     - cells
+     - registers
+     - inverters after a register
+     - share of the level
+   * - ``crb_cfg``
+     - top
+     - 4,136
+     - 948
+     - 504
+     - 7.9%
+   * - ``crb_splitter``
+     - top
+     - 6,868
+     - 2,677
+     - 874
+     - 13.2%
+   * - ``crb_tag_pool``
+     - top
+     - 9,475
+     - 1,211
+     - 634
+     - 18.2%
+   * - ``crb_tag_table``
+     - top
+     - 885
+     - 205
+     - 159
+     - 1.7%
+   * - ``crb_cpl_steer``
+     - top
+     - 5,491
+     - 4,446
+     - 766
+     - 10.5%
+   * - ``crb_merge``
+     - top
+     - 11,993
+     - 6,646
+     - 97
+     - 23.0%
+   * - ``crb_ring_writer``
+     - top
+     - 12,271
+     - 3,252
+     - 1,708
+     - 23.6%
+   * - ``crb_reset_pipe``
+     - top
+     - 19
+     - 10
+     - 5
+     - under 0.1%
+   * - credit registers of ``crb_top`` (``cr_line_q``, ``cr_slot_q``)
+     - top
+     - 16
+     - 8
+     - 0
+     - under 0.1%
+   * - logic shared by two or more units
+     - top
+     - 911
+     - 0
+     - 326
+     - 1.7%
+   * - constant port drivers (``scan_out``, fixed ``rq_rd_hdr`` bits)
+     - top
+     - 37
+     - 0
+     - 0
+     - 0.1%
+   * - total
+     - top
+     - 52,102
+     - 19,403
+     - 5,073
+     - 100%
+   * - ``slc_write``
+     - slice
+     - 2,844
+     - 906
+     - 714
+     - 14.9%
+   * - ``slc_bitmap``
+     - slice
+     - 1,632
+     - 362
+     - 162
+     - 8.5%
+   * - ``slc_desc``
+     - slice
+     - 1,451
+     - 444
+     - 346
+     - 7.6%
+   * - ``slc_release``
+     - slice
+     - 12,819
+     - 4,586
+     - 1,846
+     - 67.0%
+   * - reset registers of ``crb_slice``
+     - slice
+     - 2
+     - 2
+     - 0
+     - under 0.1%
+   * - logic shared by two or more units
+     - slice
+     - 382
+     - 0
+     - 160
+     - 2.0%
+   * - constant port drivers (``scan_out``)
+     - slice
+     - 17
+     - 0
+     - 0
+     - 0.1%
+   * - total
+     - slice
+     - 19,147
+     - 6,300
+     - 3,228
+     - 100%
+
+The routed census sorts each cell by the step that made it, which the router
+records in the instance name, and it fails on a cell that fits no kind.
+Memories, slices, taps, end caps, fill and decaps are left out of the table:
+at the top 7 memories, 4 slices, 6,299 taps and end caps and 175,552 fill and
+decap cells, and in the slice 10 memories, 3,346 taps and end caps and 33,321
+fill and decap cells.
+
+.. list-table:: Placed cells by kind, routed databases (release build of 0631a05)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - kind
+     - ``crb_top``
+     - share
+     - ``crb_slice``
+     - share
+   * - logic from synthesis
+     - 30,648
+     - 33.1%
+     - 12,725
+     - 46.0%
+   * - logic rebuilt by timing repair
+     - 2,000
+     - 2.2%
+     - 40
+     - 0.1%
+   * - registers (scan flops)
+     - 19,403
+     - 21.0%
+     - 6,300
+     - 22.8%
+   * - clock gates
+     - 47
+     - 0.1%
+     - 7
+     - under 0.1%
+   * - clock tree buffers
+     - 1,240
+     - 1.3%
+     - 347
+     - 1.3%
+   * - hold delay cells and buffers
+     - 22,474
+     - 24.3%
+     - 4,983
+     - 18.0%
+   * - repair buffers (setup, slew, wire length)
+     - 14,047
+     - 15.2%
+     - 1,688
+     - 6.1%
+   * - port buffers
+     - 2,162
+     - 2.3%
+     - 985
+     - 3.6%
+   * - lockup latches
+     - 80
+     - 0.1%
+     - 0
+     - 0%
+   * - tie cells
+     - 371
+     - 0.4%
+     - 578
+     - 2.1%
+   * - placed cells
+     - 92,472
+     - 100%
+     - 27,653
+     - 100%
+   * - cell area of these (um2)
+     - 13,642.3
+     - 
+     - 4,146.0
+     - 
+
+The logic changes little in layout. The top's 32,648 logic cells match the
+32,650 of its netlist, of which timing repair rebuilt 2,000. The layout adds
+about 40,400 cells to the top, mostly hold delay cells (22,474) and repair
+buffers (14,047). Of the repair buffers, 6,029 at the top and 501 in the
+slice are delay cells, and so are 771 of the slice's 985 port buffers.
+Registers take 51.8% of the top's placed cell area.
+
+No cell of either netlist lacks a path to an output port, a memory or a
+slice. The census finds one group of cells that serves no function: 146
+registers of the top and one of the slice load a constant, which a tie cell
+would give as well. They are 74 bits of ``u_ring_writer.s2_entry_word`` (the
+zero fields of the completion entry), 48 bits of
+``u_ring_writer.out_header_n`` (fixed fields of the write header), 24 bits of
+the splitter's ``current_read`` (six in each of its four read generators)
+and one bit of the slice's ``u_release.al_low``. Synthesis keeps them because
+it keeps every register of the RTL, and the layout puts a tie cell before
+each of the top's, so they cost 292 of the top's placed cells. They stay, as
+the RTL is frozen.
 
 Risks
 -----
@@ -822,7 +1083,8 @@ Risks
 - With 256 tags, 64-byte reads run at about 35 bytes a cycle at the
   workload's round trip (estimate). At 64-byte reads the two tag table banks
   also run at full port load. No run measures this rate.
-- The top at 256 tags leaves about 4,400 cells under its limit of 54,000.
+- The frozen top synthesizes to 52,102 cells, 1,898 under the size check's
+  bound of 54,000, so its RTL has little room to grow.
 - The slice's routed cells fill about 60% of its core against the 54% of
   the frozen netlist, mostly through hold delay cells, so the outline has
   little room for later growth. A larger slice would widen the slices to
