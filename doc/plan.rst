@@ -677,8 +677,8 @@ it.
   run from 256 to 511 with 256 tags and a completion with any other value is
   unexpected. Tag bits 9 and 8 are then never both zero, as PCIe requires of
   10-bit tags.
-- Tag count. ``NUM_TAGS`` is 256, the count that keeps the top within its
-  size limit (see Size at first synthesis).
+- Tag count. ``NUM_TAGS`` is 256, which keeps the top within its size limit
+  and comes nearest the planned total (see Size at first synthesis).
 - Quarantine after reset. Every tag is in quarantine after reset, and the
   first three ticks come at twice the longest period that ``CPL_TIMEOUT`` can
   hold. A read posted before the reset can live for up to six ticks of the
@@ -796,21 +796,21 @@ netlist below gives their figures:
   grows with ``NUM_TAGS``. At 256 tags the pool has 1,211 registers and
   8,264 logic cells, 18.2% of the top.
 
-The census shows a fourth cause that outweighs these. The top's registers
-alone, 19,403, exceed its whole estimate, and 11,104 of them hold 512-bit
-beats. The top's registers on the latency path (registers 1 to 5 and 13 to
-15, see Throughput and latency) are each 512 or 544 bits wide, and registers
-5 and 13 stand once per slice, which makes 7,328. The merge queue adds 3,264
-and the posted write register 512.
+The census also shows a broader cause, of which the merge queue is a part.
+The top's registers alone, 19,403, exceed its whole estimate, and 11,104 of
+them hold 512-bit beats. The top's registers on the latency path (registers
+1 to 5 and 13 to 15, see Throughput and latency) are each 512 or 544 bits
+wide, and registers 5 and 13 stand once per slice, which makes 7,328. The
+merge queue adds 3,264 and the posted write register 512.
 
 At 512 tags the top fails its limit even after the rework, by about 4,100
 cells. 384 and 256 tags both fit, and 256 gives the total nearest the
 planned 106,000 within the range of 256 to 768 that the specification
-accepts, so ``NUM_TAGS`` is 256 (commit ef9af82). At the default 512-byte reads the 256 tags cover 128 KB
-in flight, four times the 32 KB of reorder storage, so they never bind. At
-64-byte reads they cover 16 KB, which keeps the full rate only while the
-round trip stays under about 250 cycles instead of 500 (see Throughput and
-latency).
+accepts, so ``NUM_TAGS`` is 256 (commit ef9af82). At the default 512-byte
+reads the 256 tags cover 128 KB in flight, four times the 32 KB of reorder
+storage, so they never bind. At 64-byte reads they cover 16 KB, which keeps
+the full rate only while the round trip stays under about 250 cycles instead
+of 500 (see Throughput and latency).
 
 The frozen outline (see Floorplan) rests on the synthesis of the frozen RTL
 (b368e7b). The die areas of both levels, 12,011.4 um2 for the slice and
@@ -1044,9 +1044,9 @@ fill and decap cells.
      - 100%
    * - cell area of these (um2)
      - 13,642.3
-     - 
+     -
      - 4,146.0
-     - 
+     -
 
 The logic changes little in layout. The top's 32,648 logic cells match the
 32,650 of its netlist, of which timing repair rebuilt 2,000. The layout adds
