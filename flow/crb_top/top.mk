@@ -97,45 +97,69 @@ $(TOP_BUILD)/views/$(TOP)_%.lib: $(TOP_BUILD)/6_final.odb $(SLICE_VIEWS) $(SLICE
 views-top: $(TOP_BUILD)/views/$(TOP)_ss.lib $(TOP_BUILD)/views/$(TOP)_tt.lib $(TOP_BUILD)/views/$(TOP)_ff.lib
 
 # HAND-OFF
-# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, the south pin list and the flat timing reports.
-HANDOFF = build/handoff
+# GDS, LEF, Liberty per corner, netlist, SPEF and per-mode SDC of both levels, the south pin list, the port
+# budgets and the flat timing reports, with a manifest of them all.
+HANDOFF       = build/handoff
+HANDOFF_MODES = func shift
+HANDOFF_SDC   = $(foreach mode,$(HANDOFF_MODES),$(TOP_BUILD)/views/$(TOP)_$(mode).sdc $(SLICE_BUILD)/views/$(SLICE)_$(mode).sdc)
 
-handoff: gds-top views-top gds-slice views-slice check-flat-timing
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/$(TOP) $(HANDOFF)/$(SLICE) $(HANDOFF)/flat_timing
-	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/$(TOP)/$(TOP).gds
-	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/$(TOP)/$(TOP).v
-	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/$(TOP)/$(TOP).spef
-	cp $(TOP_BUILD)/views/$(TOP).lef $(TOP_BUILD)/views/$(TOP)_*.lib $(HANDOFF)/$(TOP)/
-	cp $(TOP_SDC) constraints/south_pins.csv $(HANDOFF)/$(TOP)/
-	cp $(SLICE_BUILD)/6_final.gds $(HANDOFF)/$(SLICE)/$(SLICE).gds
-	cp $(SLICE_BUILD)/6_final.v $(HANDOFF)/$(SLICE)/$(SLICE).v
-	cp $(SLICE_BUILD)/6_final.spef $(HANDOFF)/$(SLICE)/$(SLICE).spef
-	cp $(SLICE_LEF) $(SLICE_BUILD)/views/$(SLICE)_*.lib $(HANDOFF)/$(SLICE)/
-	cp constraints/$(SLICE).sdc $(HANDOFF)/$(SLICE)/
-	cp -r $(TOP_CHECKS)/flat/reports/. $(TOP_CHECKS)/flat_timing.log $(HANDOFF)/flat_timing/
-	@ls -R $(HANDOFF)
+# The source constraints read procedures of the sign-off command, which an integrator does not have. Each mode's
+# file is written by the timer on the routed level instead, with the mode's case set and every reference pin
+# resolved.
+# $(call mode_sdc,LEVEL,BUILD,ENV,MODE)
+define mode_sdc
+$(2)/views/$(1)_$(4).sdc: $(2)/6_final.odb $(SLICE_VIEWS) constraints/$(1).sdc scripts/handoff/mode_sdc.tcl
+	mkdir -p $$(@D) $(2)/logs
+	$(3) SDC_MODE=$(4) SDC_OUT=$$@ $$(PNR_RUN) -log $(2)/logs/7_sdc_$(4).log scripts/handoff/mode_sdc.tcl > /dev/null 2>&1 || { tail -20 $(2)/logs/7_sdc_$(4).log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_sdc,$(TOP),$(TOP_BUILD),$(TOP_ENV),$(mode))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_sdc,$(SLICE),$(SLICE_BUILD),$(SLICE_ENV),$(mode))))
 
-# CELL CENSUS
-# Cells by unit in each level's synthesized netlist and by kind in its routed database. The census reads a build as
-# it stands and rebuilds nothing: CENSUS_FROM names the build folder, CENSUS_DIR takes the tables.
-CENSUS_FROM ?= build
-CENSUS_DIR  ?= $(TOP_BUILD)/census
-
-# $(call census,SCRIPT,LEVEL,INPUT)
-define census
-	CENSUS_LEVEL=$(2) $(3) CENSUS_DIR=$(CENSUS_DIR) SLICE_VIEWS=$(abspath $(CENSUS_FROM)/$(SLICE)/views) \
-	    $(PNR_RUN) -log $(CENSUS_DIR)/$(1)_$(2).log scripts/census/$(1).tcl > /dev/null 2>&1 || { tail -3 $(CENSUS_DIR)/$(1)_$(2).log; exit 1; }
-	@tail -1 $(CENSUS_DIR)/$(1)_$(2).log
+# $(call gather,LEVEL)
+define gather
+	cp -p build/$(1)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp -p build/$(1)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp -p build/$(1)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp -p build/$(1)/views/$(1).lef build/$(1)/views/$(1)_*.lib build/$(1)/views/$(1)_*.sdc $(HANDOFF)/$(1)/
 endef
 
-.PHONY: cell-census
-cell-census:
-	mkdir -p $(CENSUS_DIR)
-	$(call census,units,$(TOP),CENSUS_NETLIST=$(CENSUS_FROM)/$(TOP)/synth.v)
-	$(call census,units,$(SLICE),CENSUS_NETLIST=$(CENSUS_FROM)/$(SLICE)/synth.v)
-	$(call census,kinds,$(TOP),CENSUS_DB=$(CENSUS_FROM)/$(TOP)/6_final.odb)
-	$(call census,kinds,$(SLICE),CENSUS_DB=$(CENSUS_FROM)/$(SLICE)/6_final.odb)
+handoff: gds-top views-top gds-slice views-slice $(HANDOFF_SDC) check-flat-timing
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/$(TOP) $(HANDOFF)/$(SLICE) $(HANDOFF)/flat_timing
+	$(call gather,$(TOP))
+	$(call gather,$(SLICE))
+	cp -p constraints/south_pins.csv $(HANDOFF)/
+	cp -p $(TOP_CHECKS)/flat/reports/*.rpt $(TOP_CHECKS)/flat_timing.log $(HANDOFF)/flat_timing/
+	python3 scripts/handoff/budgets.py $(HANDOFF) --top $(TOP) --block $(SLICE) --out $(HANDOFF)/budgets.rst
+	python3 scripts/handoff/manifest.py $(HANDOFF) --top $(TOP) --block $(SLICE) --build build
+
+# HAND-OFF READ-BACK
+# Every view of the folder read back: the LEFs against the netlists and the south pin list, the timing views in
+# the timer one a session, and the GDS with its slice instances against the LEFs and the routed top.
+HANDOFF_TOP   = $(HANDOFF)/$(TOP)/$(TOP)
+HANDOFF_SLICE = $(HANDOFF)/$(SLICE)/$(SLICE)
+handoff_views = $(foreach corner,ss tt ff,--view $(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).lib)
+
+.PHONY: check-handoff check-handoff-lef check-handoff-liberty check-handoff-gds
+
+check-handoff-lef:
+	$(call own_check,handoff_lef_top,python3 scripts/checks/handoff_lef.py $(HANDOFF_TOP).lef --macro $(TOP) --netlist $(HANDOFF_TOP).v --supply-layer $(shell BLOCK=$(TOP) tclsh scripts/handoff/setting.tcl pdn_pin_layer) --pin-list $(HANDOFF)/south_pins.csv)
+	$(call own_check,handoff_lef_slice,python3 scripts/checks/handoff_lef.py $(HANDOFF_SLICE).lef --macro $(SLICE) --netlist $(HANDOFF_SLICE).v --supply-layer $(shell BLOCK=$(SLICE) tclsh scripts/handoff/setting.tcl pdn_pin_layer))
+
+check-handoff-liberty:
+	$(call own_check,handoff_liberty_top,python3 scripts/checks/handoff_liberty.py --cell $(TOP) --netlist $(HANDOFF_TOP).v $(call handoff_views,$(TOP)) --work $(TOP_CHECKS)/handoff)
+	$(call own_check,handoff_liberty_slice,python3 scripts/checks/handoff_liberty.py --cell $(SLICE) --netlist $(HANDOFF_SLICE).v $(call handoff_views,$(SLICE)) --work $(TOP_CHECKS)/handoff)
+
+HANDOFF_ABSTRACT = $(shell BLOCK=$(TOP) tclsh scripts/handoff/setting.tcl macro_names) \
+                   $(shell BLOCK=$(SLICE) tclsh scripts/handoff/setting.tcl macro_names)
+HANDOFF_GDS_ARGS = $(HANDOFF_TOP).gds --top $(TOP) --top-lef $(HANDOFF_TOP).lef --block $(SLICE) \
+                   --block-gds $(HANDOFF_SLICE).gds --block-lef $(HANDOFF_SLICE).lef --instances 4 \
+                   --def $(TOP_BUILD)/6_final.def --abstract "$(strip $(HANDOFF_ABSTRACT))"
+
+check-handoff-gds:
+	$(call own_check,handoff_gds,$(PYTHON_EXE) scripts/checks/handoff_gds.py $(HANDOFF_GDS_ARGS))
+
+check-handoff: check-handoff-lef check-handoff-liberty check-handoff-gds
 
 early-top: $(TOP_BUILD)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/3_place.def

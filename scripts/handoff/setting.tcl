@@ -1,0 +1,3 @@
+# Prints settings of a block's setup, one after another: setting.tcl NAME...
+source flow/$::env(BLOCK)/setup.tcl
+puts [join [lmap name $argv { set ::$name }]]
