@@ -9,19 +9,24 @@ outline was fixed at RTL freeze (see the Cymophane-CRB plan, section
 Floorplan).
 
 Both levels pass the sign-off command on the layout of the release run (run
-record "Release: RTL freeze and make signoff from a clean checkout"), and
-flat timing across both levels meets at SS and FF. The register files and the
-top's memories have typical timing views only, so timing and power figures
-that rest on them are estimates.
+record "Release: RTL freeze and make signoff from a clean checkout", commit
+0631a05), and flat timing across both levels meets in both modes at SS and
+FF. The register files and the top's memories have typical timing views only,
+so timing and power figures that rest on them are estimates. Figures marked
+"release run" come from that record, and figures marked "hand-off run" from
+the run record "Hand-off views from a clean clone" (commit 3935f3b), which
+read the views of the same layout back.
 
 Top ports
 ---------
 
 Every port is registered next to its pin. The budgets below are the
-specification's limits. Each is the largest delay outside the block, counted
-from the mean clock arrival at the block's registers, and the smallest is 0.
-Inputs are driven by ``BUFx2_ASAP7_75t_R`` (``core_clk`` by
-``BUFx4_ASAP7_75t_R``) and every output drives 5 fF.
+specification's limits in ``func`` and half the period in ``shift``. Each is
+the largest delay outside the block, counted from the mean clock arrival at
+the block's registers, and the smallest is 0. Inputs are driven by
+``BUFx2_ASAP7_75t_R`` (``core_clk`` by ``BUFx4_ASAP7_75t_R``) and every
+output drives 5 fF. The hand-off's ``budgets.rst`` lists the same budgets by
+interface and direction, read from the per-mode SDC.
 
 .. list-table:: Top ports
    :header-rows: 1
@@ -113,12 +118,19 @@ order.
 
 The block does not use ``cpl_be``, but the pins stay in the order.
 
-Slice ports and budgets
------------------------
+Slice ports
+-----------
 
-The four slices are one partition, placed in R0 with one pin order. Every
-slice port is registered inside the slice next to its pin and by the top next
-to the slice. One budget set holds for all four instances.
+The four slices are one partition, placed in R0 with one pin order at
+x = 72.000, 168.048, 264.096 and 360.144 um, y = 92.880 um. Every slice port
+is registered inside the slice next to its pin and by the top next to the
+slice. One budget set holds for all four instances.
+
+The period is split 65% outside the slice and 35% inside. Inside, a port path
+is only the clock-to-output of the pin register and a short wire. Outside, the
+top's path runs from its own register next to the slice over the strip, so it
+gets the larger share. The split holds in both modes, so ``shift`` gives the
+slice 6.5 ns outside, where the top's own ports have half the period.
 
 .. list-table:: Slice budgets
    :header-rows: 1
@@ -134,8 +146,9 @@ to the slice. One budget set holds for all four instances.
      - 3.5
 
 The earliest input change at a slice pin is taken as 0.020 ns, the
-clock-to-output of the top's register. The slice's timing views are written
-without a driving cell on their inputs, since the top's own cells drive them.
+clock-to-output of the top's register at FF. The slice's timing views are
+written without a driving cell on their inputs, since the top's own cells
+drive them.
 
 .. list-table:: Slice port groups
    :header-rows: 1
@@ -169,6 +182,47 @@ without a driving cell on their inputs, since the top's own cells drive them.
      - in and out
      - east
      - completion entries with credit return, line and slot credits
+
+Clock
+-----
+
+``core_clk`` enters at the west edge and is the only clock. The top's tree
+is balanced to the slices' own registers, since each slice clock pin carries
+the insertion delay of the slice's timing view. The constraints set an
+uncertainty of 30 ps for setup and 8 ps for hold, and derate cells and wires
+by 5% early and late.
+
+.. list-table:: Clock at the top's pin (flat timing, hand-off run, equal to
+   the release run)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - insertion from ``core_clk`` to the registers and memories, min to max
+       (ps)
+     - 534.4 to 598.6
+     - 292.1 to 340.6
+   * - mean insertion (ps)
+     - 564.3
+     - 315.1
+   * - skew across both levels (ps), limit 100
+     - 64.1
+     - 48.5
+   * - insertion at the slice clock pins (ps)
+     - 290.7 to 318.4
+     - 167.4 to 190.0
+   * - insertion inside a slice, pin to registers (ps)
+     - 244.8 to 273.4
+     - 124.7 to 152.2
+   * - ``core_clk`` pin capacitance in the top's timing view (fF)
+     - 2.20 to 2.51
+     - 2.42 to 2.73
+
+The port budgets count from the mean insertion, so at the pins the top's
+timing view shows a clock-to-output of 618 to 815 ps at SS and 341 to 450 ps
+at FF, and a hold requirement at the inputs of up to 449 ps at SS and 249 ps
+at FF. The view's minimum period is 984.6 ps at SS (hand-off run).
 
 Reset
 -----
@@ -230,8 +284,18 @@ The four chains of 393 (0, 4, 8 and 12) invert the data between the slice's
 about 1,091 on the way back, with a lockup latch at each of its five segment
 boundaries (release run).
 
+Shift is timed by the ``shift`` SDC at 10 ns. Flat timing gives a setup slack
+of 4,477.9 ps at SS and a hold slack of 11.1 ps at FF in ``shift`` (hand-off
+run). The timing views are written in ``func``, where ``scan_en`` is held at 0,
+so ``scan_en`` has no check in them and scan paths must be timed with the
+netlist, the SPEF and the ``shift`` SDC.
+
 Power
 -----
+
+The block has two rails, ``VDD`` at 0.7 V and ``VSS``. Its supply pins are
+the M9 straps of the top, 1.6 um wide every 8 um, and the slices' supply pins
+are their M6 straps, which the top's M7 straps land on.
 
 The IR figures assume that the chip feeds each rail from bumps on a 50 um
 pitch, each with a 16 um pad on the block's M9 straps. The analysis takes its
@@ -239,9 +303,22 @@ sources at the points of the M9 straps under each pad. A coarser bump pitch
 or a pad off the straps invalidates the top's IR result.
 
 The static drop limit of 3% per rail is split as 0.5% inside a slice and 2.5%
-at the top. Sign-off reads 390 mW for the block on the sustained workload,
-352 mW of it in the memories at the specification's analysis powers, and a
-drop of 2.40% on VDD and 2.33% on VSS at the top (release run).
+at the top, since the two drops add.
+
+.. list-table:: Power and static drop (release run)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - block power on the sustained workload
+     - 390.4 mW, 352 mW of it in the memories at the specification's analysis
+       powers
+   * - drop inside a slice, VDD / VSS (limit 0.5%)
+     - 0.31% / 0.29%
+   * - drop at the top, VDD / VSS (limit 2.5%)
+     - 2.40% / 2.33%
+
+The power rests on the memories' typical views and is an estimate.
 
 Layers
 ------
@@ -252,29 +329,81 @@ Layers
 - M8 and M9 carry power only, and the block's supply pins are its M9
   straps.
 
-Hand-off views
---------------
+Known limits
+------------
 
-.. list-table:: Views (``make handoff`` gathers them in ``build/handoff``)
+- ``NUM_TAGS`` is 256 (see Read tags and completion times), which keeps
+  64-byte reads below full rate whenever the round trip exceeds about 250
+  cycles. We estimate about 35 bytes per cycle at a 400-cycle round trip, and
+  no run has measured it.
+- The sustained workload reaches 64.00 bytes per cycle on ``cpl_`` and
+  ``rel_`` at seed 1, which sign-off runs, but 63.96 to 63.99 on ``cpl_`` at
+  seeds 2 to 5 (bench of 4b689f8). This stays an open item of the project. At
+  full link load about 50 released lines wait for ``rel_``, which leaves about
+  30 lines of slack against the random spread of returns.
+- Descriptors of 64 bytes run at about half rate, since the ring writer takes
+  one entry every two cycles and the slots of the four slices cover about half
+  the descriptors in flight.
+
+Hand-off folder
+---------------
+
+``make handoff`` gathers the views in ``build/handoff`` from a checkout, and
+``make check-handoff`` reads them back. Stages whose inputs have not changed
+are not run again, so the layout can be older than the folder. The folder's
+``MANIFEST.rst`` names the commit, whether the tree was clean, and for every
+file its content, the step and log that made it, its time and its sha256,
+and it marks the files whose figures are estimates.
+
+.. list-table:: Hand-off folder
    :header-rows: 1
-   :widths: 25 75
+   :widths: 35 65
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - the top with the four slice instances merged in
-   * - LEF
-     - abstract of the top, pins and obstructions, M1 to M9
-   * - Liberty
-     - one timing view a corner (SS, TT and FF), each written in a session
+   * - ``crb_top/crb_top.gds``
+     - the top with the four slice instances merged in from the slice's GDS;
+       the memories and register files are empty cells
+   * - ``crb_slice/crb_slice.gds``
+     - the slice
+   * - ``<level>/<level>.lef``
+     - abstract of each level: outline, pins, supply straps and obstructions
+   * - ``<level>/<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - one timing view a corner in mode ``func``, each written in a session
        of its own
-   * - netlist
-     - the routed top with the slices as instances, and the slice's own
-       routed netlist
-   * - SPEF
-     - extracted parasitics of each level
-   * - SDC
-     - constraints of modes ``func`` and ``shift``
+   * - ``<level>/<level>.v``
+     - routed netlist; the top holds the slices as instances
+   * - ``<level>/<level>.spef``
+     - parasitics of each level, for every corner
+   * - ``<level>/<level>_func.sdc``, ``_shift.sdc``
+     - constraints of each mode
+   * - ``south_pins.csv``
+     - the south pin list
+   * - ``budgets.rst``
+     - port budgets of both levels by interface and mode, with the slice's
+       split
+   * - ``flat_timing/``
+     - flat setup and hold paths across both levels in ``func`` and ``shift``
+       at SS and FF, and the check's summary
 
-The flat timing reports of both modes at SS and FF and the south pin list
-are handed over with the views.
+The source constraints pick the register at the mean clock arrival with
+procedures of the sign-off command, which an integrator does not have. We
+therefore write each mode's SDC in the timer on the routed level, with
+``scan_en`` held by case analysis and every reference pin resolved. Timing a
+level with the written SDC gives the same worst slacks as with the source
+constraints, in both modes and at both levels (hand-off run).
+
+The kit has one set of extraction rules, so one SPEF serves SS, TT and FF.
+A view written with several corners loaded takes the slow corner's figures,
+here the clock's minimum period, so every view is written alone and the
+read-back requires each corner to be faster than the next slower one.
+
+Some pins have no arc in the timing views. The top's 21 outputs
+``rq_rd_hdr[8:18,20:22,24:28,30:31]`` are tied to 0. The inputs ``cpl_be``
+and 62 bits of ``cpl_hdr`` drive nothing, and ``scan_en`` is held in
+``func``.
+
+The hand-off run read every view back: the LEFs match the netlists' ports and
+the south pin list with no deviation, every timing view reads in the timer
+with its corners in order, and the GDS holds the top cell with the four slice
+instances where the routed top places them.
