@@ -49,3 +49,4 @@ run,block,stage,setup_worst_slack_ps,setup_tns_ps,hold_worst_slack_ps,overflow,d
 10_release,crb_top,signoff,12.9,0.0,12.6,237,0,13642.3,run A: FAIL only on two pending rows that nothing failed under; 27 checks pass; IR 2.40%; no slew miss; no M4.W.3
 10_release,crb_top,signoff,12.9,0.0,12.6,237,0,13642.3,run B on the same build with the two rows removed and the bench of a8b9f8a: SIGNOFF PASS; 29 checks pass
 10_release,crb_top,signoff,12.9,0.0,12.6,237,0,13642.3,make signoff from a clean clone of 0631a05: SIGNOFF PASS at both levels; 14 of 14 steps pass; stages identical to the release run
+11_handoff,crb_top,handoff,15.4,0.0,11.1,237,0,13825.9,make handoff and check-handoff from a clean clone of 3935f3b on the layout of 0631a05; flat figures; every read-back passes
