@@ -195,7 +195,9 @@ lines. The reads of one descriptor are posted in address order, and the
 descriptors of one slice in posting order. Among slices the order is free: a
 scheduler takes, round robin by read, a slice whose oldest unposted read has a
 free tag and enough free reorder lines. The block posts at most one read per
-cycle.
+cycle, and after a read of ``L`` lines it posts the next no sooner than
+``ceil(L/2)`` cycles later, so reads leave at two lines a cycle at most (see
+Throughput and latency).
 
 A read header uses the 3 DW format when ``addr[63:32]`` is zero and the 4 DW
 format otherwise. ``rq_rd_hdr[31:0]`` holds DW0, ``[63:32]`` DW1,
@@ -258,7 +260,8 @@ to its last, ticks skip its tag). A
 prescaler ticks every ``P = 16 * max(1, CPL_TIMEOUT)`` cycles. At each tick
 the age of every outstanding and quarantined tag goes up by one. A tick that
 finds an outstanding tag at age 2 times its read out, so a read times out
-between ``2P`` and ``3P`` cycles after its header was accepted. A tick skips a
+at least ``2P`` and at most ``3P`` cycles after its header was accepted (exactly
+``2P`` for a header accepted in the cycle of a tick). A tick skips a
 tag whose completion is between its first and last beat, so such a read times
 out one period later if that completion does not end it. The timed-out read
 is folded with an error within ``P`` cycles of its tick (folds are done one
@@ -588,8 +591,22 @@ therefore sends successive descriptors to slices 0, 1, 2, 3 in turn, with a
 random queue within each slice. Under that condition, with 4 KB descriptors
 at 64-byte aligned addresses and reads returned 368 to 431 cycles after their
 post (400 on average, out of order within that 64-cycle window), the steady
-state reaches 64 bytes per cycle both in (``cpl_``) and out (``rel_``). The
-steady state is measured over a window that starts once the first 16
+state reaches 64 bytes per cycle both in (``cpl_``) and out (``rel_``).
+
+The post rate of two lines a cycle sets how a cold start fills the reorder
+lines. At the header rate of eight lines a cycle, the first 512 lines are
+posted in about 64 cycles and come back over about 500 cycles in an order far
+from their posting order, so many lines arrive long before the lines ahead of
+them. At full link load ``rel_`` is no faster than ``cpl_``, so the lines that
+wait for release at the end of that first wave stay waiting for the rest of
+the run, and only a cycle without a completion beat lets one of them drain.
+They take up the lines that would otherwise let reads be posted ahead of the
+host, and each is paid for later with one cycle in which the host has no
+completion due. Spread over about 256 cycles, the first wave returns close to
+its posting order and leaves no such queue. The rate of two lines a cycle
+still lets the posts catch up at twice the link rate after any stall.
+
+The steady state is measured over a window that starts once the first 16
 descriptors (four a slice) have been released, after the gap that the first
 wave of reads leaves one round trip later, and ends when the last descriptor
 is accepted; bytes are counted at the pins (completion data

@@ -412,6 +412,7 @@ module crb_splitter (
   // ROUND-ROBIN SCHEDULER
   // One read per cycle, taken while the header queue can hold it.
   logic [1:0] header_count;
+  logic [1:0] pace_wait;
   logic       header_taken;                        // the output register loaded a header at the last edge
   logic [1:0] last_slice;
 
@@ -422,7 +423,7 @@ module crb_splitter (
     end
   end
 
-  assign picked   = candidate != '0 && tag_ready && header_count - 2'(header_taken) <= 2'd1;
+  assign picked   = candidate != '0 && tag_ready && header_count - 2'(header_taken) <= 2'd1 && pace_wait == '0;
   assign pick     = picked ? 4'(1 << pick_slice) : 4'd0;
   assign tag_take = picked;
 
@@ -431,6 +432,20 @@ module crb_splitter (
       last_slice <= '0;
     end else if (picked) begin
       last_slice <= pick_slice;
+    end
+  end
+
+  // POSTING RATE
+  // After a read of L lines the next pick waits ceil(L/2) cycles, so reads leave at two lines a cycle at most.
+  // Posted at the header rate, a cold start's first wave of 512 lines returns far out of posting order, and
+  // the lines that then queue for rel_ stay queued for the rest of the run, each costing a completion cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pace_wait <= '0;
+    end else if (picked) begin
+      pace_wait <= chosen.lines_less[2:1];
+    end else if (pace_wait != '0) begin
+      pace_wait <= pace_wait - 2'd1;
     end
   end
 
