@@ -8,11 +8,12 @@ BENCH_FILES   = $(shell jq -r '.bench.files[]' design.json)
 BENCH_RUNS    = $(shell jq -r '.bench.plusargs[] | gsub(" "; ",")' design.json)
 BENCH_BIN     = $(BENCH_BUILD)/obj/crb_tb
 
-.PHONY: bench bench-build reset-x reset-x-fixed tag-count
+.PHONY: bench bench-build reset-x reset-x-fixed tag-count unit-bench
 
 bench-build: $(BENCH_BIN)
 
 $(BENCH_BIN): design.json $(BENCH_RTL) $(BENCH_FILES)
+	@mkdir -p $(BENCH_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
 	    --top-module crb_tb -Mdir $(BENCH_BUILD)/obj -o crb_tb $(BENCH_RTL) $(BENCH_FILES)
 
@@ -56,3 +57,30 @@ tag-count: $(BENCH_BIN)
 	$(BENCH_BIN) +test=tags +seed=1 +period_ns=1 > $(BENCH_BUILD)/logs/tag_count.log 2>&1
 	@grep '^FIGURE tags_in_flight' $(BENCH_BUILD)/logs/tag_count.log
 	@grep -q '^FIGURE tags_in_flight $(TAG_COUNT)$$' $(BENCH_BUILD)/logs/tag_count.log
+
+# UNIT TESTBENCHES
+# Each bench under tb/unit runs alone on one thread with the whole RTL, and passes when the simulator exits 0 and
+# prints BENCH PASS with no error. A bench with a row unit_NAME in tb/pending is a known miss: it still runs and
+# prints, and the target fails if it passes, so that its row is removed.
+UNIT_BENCHES = $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
+UNIT_MISSES  = $(shell sed -n 's/^unit_\([a-z0-9_]*\) .*/\1/p' tb/pending)
+UNIT_SECONDS = 300
+
+unit-bench:
+	@mkdir -p $(BENCH_BUILD)/unit
+	@status=0; for bench in $(UNIT_BENCHES); do \
+	    log=$(BENCH_BUILD)/unit/$$bench.log; \
+	    start=$$(date +%s%N); \
+	    timeout $(UNIT_SECONDS) $(SIM) sim --threads 1 --build-threads 1 --top $$bench -I tb/unit \
+	        $(BENCH_RTL) tb/unit/$$bench.sv > $$log 2>&1; \
+	    code=$$?; \
+	    milliseconds=$$((($$(date +%s%N) - start) / 1000000)); \
+	    if [ $$code -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q '^ERROR' $$log; then verdict=PASS; else verdict=FAIL; fi; \
+	    case " $(UNIT_MISSES) " in \
+	        *" $$bench "*) if [ $$verdict = PASS ]; then verdict="PASS, but listed as a miss"; status=1; \
+	                       else verdict="FAIL, listed miss"; fi ;; \
+	        *) [ $$verdict = PASS ] || status=1 ;; \
+	    esac; \
+	    printf '%-20s %4d.%02d s  %s\n' $$bench $$((milliseconds / 1000)) $$((milliseconds % 1000 / 10)) "$$verdict"; \
+	    grep -h '^ERROR' $$log | head -5 | sed 's/^/    /'; \
+	done; exit $$status
