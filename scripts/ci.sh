@@ -26,6 +26,7 @@ step() {
 # from RTL freeze on.
 step "slice lock, design, bench, coverage, mutants" signoff run signoff/crb_slice.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/crb_slice_function
 step "top lock, design, bench, coverage, mutants" signoff run signoff/crb_top.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/crb_top_function
+step "unit benches" make unit-bench
 
 # SLICE FLOW TO GLOBAL PLACEMENT
 step "slice flow and constraint checks" make ci-flow
