@@ -16,7 +16,9 @@ are selected with ``+test=NAME`` in ``tb/crb_tb.sv``: ``workload``,
 ``backpressure``, ``config``, ``cex`` and ``random``. The four-state reset
 check is ``tests/reset_x``, the protocol models are under ``model/``, and the
 layout runs have their records under ``runs/``. The unit benches named below
-exist but were not run for this table.
+run with ``make unit-bench``, in CI too, and pass on commit f8360e7. The tag
+pool's unit bench, which no case names, fails two checks and is listed in
+``tb/pending``.
 
 Run status
 ----------
@@ -269,9 +271,11 @@ commit says so in the RTL, or stays open and is listed.
      - Settled. Software disables a ring only once all its entries have been
        written, which can take ``2T``, and each discarded entry is counted
        in ``DROP_COUNTS.DISABLED_RING``.
-     - ``rings`` disables rings only after their entries are written, and
-       counts entries for rings that are not enabled. No run discards an
-       unsent entry at a disable, so that count is not checked.
+     - ``rings`` (bench of 1a9c272): entries that wait for their flush at a
+       disable are dropped and counted, those of a completed line written,
+       and entries formed for a disabled ring dropped and counted. A line
+       completed around the disable must be written or dropped whole, and
+       both outcomes are seen. Each count is checked against the model.
    * - SP-6. After a re-enable or a reset, stale entries in the host ring
        carry the current phase.
      - minor
@@ -292,7 +296,10 @@ commit says so in the RTL, or stays open and is listed.
      - minor
      - Open, listed in the plan's Risks. With ``NUM_TAGS`` at 256 the rate
        at 64-byte reads is also bound by the tags.
-     - None. No run measures the rate at 64-byte reads.
+     - ``tags`` (bench of 1a9c272, seed 1): 39.59 bytes per cycle on
+       ``cpl_`` and 39.28 on ``rel_`` at 64-byte reads and the workload's
+       round trip, with 247 of the 256 tags in flight on average. The load
+       on the tag table banks is not measured.
    * - SP-9. Configuration writes under traffic had no stated outcome.
      - minor
      - Settled for ``READ_SIZE``, ``REQUESTER_ID``, ``CPL_TIMEOUT`` and
