@@ -83,8 +83,10 @@ A tag is held for about the round trip of its read. At the default read
 size of 512 bytes the tags cover 128 KB in flight, far more than the 32 KB
 of reorder storage, so they never limit the rate. At a read size of 64 bytes
 they cover only 16 KB, and the block keeps 64 bytes per cycle only while the
-round trip stays under about 250 cycles. At a 400-cycle round trip we
-estimate about 35 bytes per cycle. No run has measured it.
+round trip stays under about 250 cycles. At the workload's round trip (reads
+answered 368 to 431 cycles after their post) the ``tags`` run measures 39.59
+bytes per cycle on ``cpl_`` and 39.28 on ``rel_`` at 64-byte reads (seed 1,
+bench of 1a9c272), with about 247 of the 256 tags in flight.
 
 The tag quarantine rests on one rule for the system: every completion must
 arrive within ``5P`` cycles of its read's header, where
@@ -334,13 +336,15 @@ Known limits
 
 - ``NUM_TAGS`` is 256 (see Read tags and completion times), which keeps
   64-byte reads below full rate whenever the round trip exceeds about 250
-  cycles. We estimate about 35 bytes per cycle at a 400-cycle round trip, and
-  no run has measured it.
-- The sustained workload reaches 64.00 bytes per cycle on ``cpl_`` and
-  ``rel_`` at seed 1, which sign-off runs, but 63.96 to 63.99 on ``cpl_`` at
-  seeds 2 to 5 (bench of 4b689f8). This stays an open item of the project. At
-  full link load about 50 released lines wait for ``rel_``, which leaves about
-  30 lines of slack against the random spread of returns.
+  cycles: 39.59 bytes per cycle on ``cpl_`` at the workload's round trip
+  (``tags`` run, seed 1, bench of 1a9c272).
+- The block posts reads at two lines a cycle at most, so that a cold start
+  does not leave lines queued for ``rel_`` (see the interface specification,
+  section Throughput and latency). With it the sustained workload reaches
+  64.0000 bytes per cycle on ``cpl_`` and ``rel_`` at seeds 1 to 15, with no
+  cycle lost on ``cpl_`` (RTL of a692718).
+- At full link load the block needs the traffic spread over the four slices,
+  since one slice holds 128 of the 512 reorder lines.
 - Descriptors of 64 bytes run at about half rate, since the ring writer takes
   one entry every two cycles and the slots of the four slices cover about half
   the descriptors in flight.
