@@ -286,13 +286,13 @@ The rate target is 64 bytes a cycle in on ``cpl_`` and out on ``rel_``,
 measured by the bench's sustained workload against the specification's
 figures ``bench_cpl_bytes_per_cycle`` and ``bench_rel_bytes_per_cycle``.
 
-The ``workload`` run gives 64.00 bytes per cycle on both streams at seed 1
-(bench of 4b689f8), and 63.96 to 63.99 on ``cpl_`` at seeds 2 to 5. The
-lower figures come from a few cycles in which the host has no completion
-due, because reads were posted late about 400 cycles before, for lack of
-line credits in all four slices at once. No unit stalls the read scheduler
-otherwise: tags, slots, the intake queues and the tag table's write buffer
-never held back a pick in the traced run at seed 1.
+The ``workload`` run plays five workloads from cold starts, at the run's
+seed and the four after it, and prints the worst of each figure to four
+decimals with the most idle completion cycles of any window. With the read
+scheduler paced to two lines a cycle (a692718) it gives 64.0000 bytes per
+cycle on both streams and no idle completion cycle at seeds 1 to 15, and
+also in runs four and sixteen times longer at seeds 1 to 5 (bench of
+17dae4b). Before the pacing the same run gave 63.9571 on ``cpl_`` at worst.
 
 Reorder lines against the round trip
   A line is held from the pick of its read until its credit reaches the
@@ -319,18 +319,66 @@ Reorder lines against the round trip
        - 6
 
   Since then the credit takes 3 cycles (b368e7b), and the host returns reads
-  2 cycles sooner, at the specification's 368 to 431 cycles (4b689f8).
+  2 cycles sooner, at the specification's 368 to 431 cycles (4b689f8). The
+  credit path is as short as the pin registers allow: the slice sends the
+  credit in the cycle of the line's memory read, and the splitter takes it
+  through one register and counts a credit that arrives in the cycle of a
+  pick. One slice holds only 128 lines, so the full rate needs traffic spread
+  over the four slices, and the workload sends successive descriptors to
+  slices 0 to 3 in turn.
 
-  The release stream is no faster than the completion stream, so the queue
-  of released lines that builds at start-up never drains, and about 50 lines
-  wait for ``rel_`` throughout. The 512 lines therefore keep only about 30
-  lines of slack, which the random spread of returns uses up a few times in
-  a run. The credit path is as short as the pin registers allow: the slice
-  sends the credit in the cycle of the line's memory read, and the splitter
-  takes it through one register and counts a credit that arrives in the
-  cycle of a pick. One slice holds only 128 lines, so the full rate needs
-  traffic spread over the four slices, and the workload sends successive
-  descriptors to slices 0 to 3 in turn.
+Start-up queue and the post rate
+  At full link load the read scheduler runs out of lines in every slice at
+  once in most cycles, so the lines in use stay at 512. The lines that have
+  arrived and wait for release then hold a level that only changes when one
+  stream idles, because ``rel_`` is no faster than ``cpl_``. A trace of that
+  level in runs of 1,280 descriptors (bench of 17dae4b, unpaced RTL) showed
+  it settle within 3,000 cycles of a cold start at 79 lines at seed 4, with
+  no idle cycle afterwards, and at 92 lines at seed 5, which then lost 12
+  completion cycles over the next 60,000 as the level drained one line per
+  idle cycle to 80. The level after start-up comes from the first wave: at
+  the header rate of eight lines a cycle the scheduler posts all 512 lines in
+  about 64 cycles, the host returns them over about 500 cycles in an order far
+  from their posting order, and many lines arrive long before those ahead of
+  them.
+
+  Idle completion cycles did not grow with the run's length: 0 to 12 a
+  window in runs of 320 descriptors, 0 to 14 in runs four times longer and 6
+  to 21 in runs sixteen times longer, most of them in the first 10,000
+  cycles. Nor did they fall with a shorter hold. A bench copy that returned
+  reads 10, 20, 40 and 60 cycles sooner, which shortens every line's hold by
+  as much as any segment that the design sets, still lost 5 to 32 cycles over
+  seeds 1 to 5; only 100 cycles sooner, where the lines no longer bind,
+  lost none. A bench copy that let the host take a read header only every
+  fourth to seventh cycle lost none. The scheduler therefore waits
+  ``ceil(L/2)`` cycles after a read of ``L`` lines before its next pick. The
+  first wave then takes about 256 cycles, returns close to its posting order
+  and leaves no queue for ``rel_``. Reads of one or two lines are not slowed,
+  and after a stall the posts catch up at twice the link rate.
+
+  .. list-table:: Worst window of five, seeds 1 to 5
+     :header-rows: 1
+
+     * - RTL
+       - run length
+       - ``cpl_`` bytes per cycle
+       - idle completion cycles per window
+     * - unpaced (17dae4b)
+       - 320 descriptors
+       - 63.9571
+       - 0, 12, 4, 3, 5
+     * - unpaced
+       - 1,280 descriptors
+       - 63.9887
+       - 12, 1, 14, 0, 11
+     * - unpaced
+       - 5,120 descriptors
+       - 63.9959
+       - 9, 11, 6, 21, 17
+     * - paced (a692718)
+       - 320, 1,280 and 5,120 descriptors
+       - 64.0000
+       - 0 at every seed
 
 Tags against the round trip
   A tag is held from the acceptance of its read header to the lookup of its
@@ -341,8 +389,10 @@ Tags against the round trip
   storage. With 64-byte reads one read is posted each cycle. The 256 tags
   then cover only 16 KB, so full rate needs a round trip under about 250
   cycles instead of the 500 or so that the reorder storage allows. At the
-  workload's 400-cycle return, 64-byte reads would run at about 35 bytes a
-  cycle. This is an estimate, and no run measures it.
+  workload's round trip the ``tags`` run measures 39.59 bytes per cycle on
+  ``cpl_`` and 39.28 on ``rel_`` at 64-byte reads (seed 1, bench of
+  1a9c272), with about 247 of the 256 tags in flight. The pacing of posts
+  does not slow single-line reads.
 
 Slots against descriptor size
   A slot is held from intake to retire, about 480 cycles plus the
@@ -455,6 +505,11 @@ to 521 rows (140.67 um), which puts the utilization at 54.01%. With a
 of 11,525.9 um2. This equals the trial outline, which the first synthesis
 had derived the same way (run record "Slice: first synthesis and
 placement"), so no layout moves at the freeze.
+
+One RTL change came after the freeze, for the throughput goal: the read
+scheduler's post rate of two lines a cycle (a692718, see Start-up queue and
+the post rate). It adds a 2-bit counter to the splitter at the top. The
+slice's RTL is as frozen, so both outlines stand.
 
 Hold delay cells, clock buffers and repair add to the cells after placement.
 In the first routed slice sign-off measured 4,149 um2 of cells, 60.4% of the
@@ -1072,17 +1127,14 @@ Risks
 
 - The grant loop spans about 288 um of the slice row in one cycle. The top's
   routed timing covers it, with the top's setup slack at a few tens of ps.
-- The sustained workload runs at full link load, where the release stream
-  is as fast as the completion stream, so about 50 released lines wait for
-  ``rel_`` throughout the steady window. With the line hold of about 495
-  cycles the 512 lines leave about 30 lines of slack, and the random spread
-  of returns uses it up a few times in a run. The workload gives 64.00 bytes
-  per cycle on ``cpl_`` at seed 1 and 63.96 to 63.99 at seeds 2 to 5 (bench
-  of 4b689f8). Only more reorder lines would remove this, and the memory
-  plan fixes them at 128 a slice.
-- With 256 tags, 64-byte reads run at about 35 bytes a cycle at the
-  workload's round trip (estimate). At 64-byte reads the two tag table banks
-  also run at full port load. No run measures this rate.
+- The sustained workload runs at full link load with the 512 lines in use
+  all the time, so the rate rests on the pacing of posts at start-up (see
+  Start-up queue and the post rate). A cold start at the header rate lost 0
+  to 21 completion cycles a run. Traffic that starts with a burst of short
+  reads is not paced as strongly, and no run measures it at full load.
+- With 256 tags, 64-byte reads run at 39.59 bytes a cycle on ``cpl_`` at the
+  workload's round trip (``tags`` run). At 64-byte reads the two tag table
+  banks also run at full port load.
 - The frozen top synthesizes to 52,102 cells, 1,898 under the size check's
   bound of 54,000, so its RTL has little room to grow.
 - The slice's routed cells fill about 60% of its core against the 54% of
