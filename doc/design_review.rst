@@ -17,8 +17,8 @@ are selected with ``+test=NAME`` in ``tb/crb_tb.sv``: ``workload``,
 check is ``tests/reset_x``, the protocol models are under ``model/``, and the
 layout runs have their records under ``runs/``. The unit benches named below
 run with ``make unit-bench``, in CI too, and pass on commit f8360e7. The tag
-pool's unit bench, which no case names, fails two checks and is listed in
-``tb/pending``.
+pool's unit bench, which no case names, runs at 512 tags and fails its
+check of the fold bound, and is listed in ``tb/pending``.
 
 Run status
 ----------
@@ -68,9 +68,10 @@ First and second review of the plan
      - serious
      - Lines are taken per read at post and returned at read-out. Each slice
        has an intake queue of four and the scheduler is round robin.
-     - ``workload``: 64.00 bytes per cycle on ``cpl_`` and ``rel_`` at seed
-       1 in the release run, and 63.96 to 63.99 on ``cpl_`` at seeds 2 to 5
-       (bench of 4b689f8), which the plan's Risks and ``tb/pending`` list.
+     - ``workload``: five workloads from cold starts at seeds 1 to 5, judged
+       at their worst to four decimals. 64.0000 bytes per cycle on ``cpl_``
+       and ``rel_`` with no idle completion cycle once posts are paced to two
+       lines a cycle (a692718, case SP-10).
    * - DR-4. A poisoned first completion of a split read closed the read,
        and the later completions wrote into newer descriptors.
      - serious
