@@ -7,7 +7,7 @@ across the boundary and the corners, the clock and power plans, and the
 design's own hazards. Cases DR-1 to DR-15 come from the first review and
 SR-1 to SR-5 from the second. Each fix now stands in the Cymophane-CRB
 interface specification or in the Cymophane-CRB plan. The specification's
-later changes were reviewed in the same way (cases SP-1 to SP-9), and the
+later changes were reviewed in the same way (cases SP-1 to SP-10), and the
 findings of the protocol models are listed as cases MF-1 to MF-6.
 
 The last column names the run that covers each case. Top-level bench runs
@@ -308,6 +308,23 @@ commit says so in the RTL, or stays open and is listed.
      - ``config`` and ``random`` change ``CONTROL`` only with no descriptor
        in flight, as the rule asks. No run measures when a new
        ``CPL_TIMEOUT`` or ``RING_FLUSH_TICK`` takes effect.
+   * - SP-10. At the header rate a cold start posted all 512 lines in
+       about 64 cycles. They returned far out of posting order, and the
+       lines left waiting for ``rel_`` never drained at full link load, so
+       the workload lost 0 to 21 completion cycles a run (63.9571 bytes per
+       cycle at worst over seeds 1 to 5).
+     - serious
+     - The scheduler waits ``ceil(L/2)`` cycles after a read of ``L`` lines
+       (a692718). A review of that rule found three statements to correct:
+       the catch-up rate after a stall holds only for even line counts and
+       not for stalls on ``rel_ready`` or line credits, the two lines a
+       cycle hold on average (at most ``2(W - 1) + 8`` in ``W`` cycles), and
+       the spacing holds between the scheduler's picks, not at the pins.
+       The specification states all three.
+     - ``workload``: 64.0000 bytes per cycle and no idle completion cycle at
+       seeds 1 to 15, and in runs of 1,280 and 5,120 descriptors at seeds 1
+       to 5 (bench of 17dae4b with a692718). No run measures a cold start
+       of one- and two-line reads at full load.
 
 The review also found the following points unclear. The specification now
 settles each of them.

@@ -195,9 +195,12 @@ lines. The reads of one descriptor are posted in address order, and the
 descriptors of one slice in posting order. Among slices the order is free: a
 scheduler takes, round robin by read, a slice whose oldest unposted read has a
 free tag and enough free reorder lines. The block posts at most one read per
-cycle, and after a read of ``L`` lines it posts the next no sooner than
-``ceil(L/2)`` cycles later, so reads leave at two lines a cycle at most (see
-Throughput and latency).
+cycle, and after taking a read of ``L`` lines the scheduler takes the next
+no sooner than ``ceil(L/2)`` cycles later. Reads are therefore taken at two
+lines a cycle at most on average, and at most ``2(W - 1) + 8`` lines in any ``W``
+cycles (see Throughput and latency). The spacing holds between the cycles in
+which the scheduler takes reads. Up to two taken headers wait while
+``rq_rd_ready`` is low, and they can then leave in consecutive cycles.
 
 A read header uses the 3 DW format when ``addr[63:32]`` is zero and the 4 DW
 format otherwise. ``rq_rd_hdr[31:0]`` holds DW0, ``[63:32]`` DW1,
@@ -603,8 +606,11 @@ the run, and only a cycle without a completion beat lets one of them drain.
 They take up the lines that would otherwise let reads be posted ahead of the
 host, and each is paid for later with one cycle in which the host has no
 completion due. Spread over about 256 cycles, the first wave returns close to
-its posting order and leaves no such queue. The rate of two lines a cycle
-still lets the posts catch up at twice the link rate after any stall.
+its posting order and leaves no such queue. After a stall on ``dsc_``,
+``rq_rd_ready`` or the tags, reads of an even number of lines catch up at
+twice the link rate, reads of three to seven lines at 1.5 to 1.75 lines a
+cycle, and single-line reads not at all. A stall on ``rel_ready`` or on line
+credits cannot be caught up, since credits return at the rate of ``rel_``.
 
 The steady state is measured over a window that starts once the first 16
 descriptors (four a slice) have been released, after the gap that the first

@@ -353,8 +353,11 @@ Start-up queue and the post rate
   fourth to seventh cycle lost none. The scheduler therefore waits
   ``ceil(L/2)`` cycles after a read of ``L`` lines before its next pick. The
   first wave then takes about 256 cycles, returns close to its posting order
-  and leaves no queue for ``rel_``. Reads of one or two lines are not slowed,
-  and after a stall the posts catch up at twice the link rate.
+  and leaves no queue for ``rel_``. Reads of one or two lines are not slowed.
+  After a stall on ``dsc_``, ``rq_rd_ready`` or the tags, 512-byte reads
+  catch up at twice the link rate. A stall on ``rel_ready`` or on line
+  credits cannot be caught up, as before, since credits return at the rate
+  of ``rel_``.
 
   .. list-table:: Worst window of five, seeds 1 to 5
      :header-rows: 1
@@ -1130,8 +1133,8 @@ Risks
 - The sustained workload runs at full link load with the 512 lines in use
   all the time, so the rate rests on the pacing of posts at start-up (see
   Start-up queue and the post rate). A cold start at the header rate lost 0
-  to 21 completion cycles a run. Traffic that starts with a burst of short
-  reads is not paced as strongly, and no run measures it at full load.
+  to 21 completion cycles a run. No run measures a cold start of one- and
+  two-line reads at full load, which the pacing slows least.
 - With 256 tags, 64-byte reads run at 39.59 bytes a cycle on ``cpl_`` at the
   workload's round trip (``tags`` run). At 64-byte reads the two tag table
   banks also run at full port load.
