@@ -52,6 +52,9 @@ set dont_use {
 }
 # Data logic stays off the RVT buffers and inverters, which are kept for the clock tree.
 set layout_dont_use [concat $dont_use {BUF*_ASAP7_75t_R INV*_ASAP7_75t_R CKINV*_ASAP7_75t_R HB*_ASAP7_75t_R}]
+# The tree builder may size a clock gate up to a DC variant, whose enable setup is about 107 ps at SS against
+# about 58 ps for ICGx1 to ICGx5. The enables that come from the tag table's read data cannot spare that.
+lappend layout_dont_use ICGx*DC_ASAP7_75t_R
 # The LVT delay cells serve hold repair, mostly at the memories' 50 ps hold.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set scan_swap {
