@@ -161,6 +161,27 @@ check-handoff-gds:
 
 check-handoff: check-handoff-lef check-handoff-liberty check-handoff-gds
 
+# CELL CENSUS
+# Cells by unit in each level's synthesized netlist and by kind in its routed database. The census reads a build as
+# it stands and rebuilds nothing: CENSUS_FROM names the build folder, CENSUS_DIR takes the tables.
+CENSUS_FROM ?= build
+CENSUS_DIR  ?= $(TOP_BUILD)/census
+
+# $(call census,SCRIPT,LEVEL,INPUT)
+define census
+	CENSUS_LEVEL=$(2) $(3) CENSUS_DIR=$(CENSUS_DIR) SLICE_VIEWS=$(abspath $(CENSUS_FROM)/$(SLICE)/views) \
+	    $(PNR_RUN) -log $(CENSUS_DIR)/$(1)_$(2).log scripts/census/$(1).tcl > /dev/null 2>&1 || { tail -3 $(CENSUS_DIR)/$(1)_$(2).log; exit 1; }
+	@tail -1 $(CENSUS_DIR)/$(1)_$(2).log
+endef
+
+.PHONY: cell-census
+cell-census:
+	mkdir -p $(CENSUS_DIR)
+	$(call census,units,$(TOP),CENSUS_NETLIST=$(CENSUS_FROM)/$(TOP)/synth.v)
+	$(call census,units,$(SLICE),CENSUS_NETLIST=$(CENSUS_FROM)/$(SLICE)/synth.v)
+	$(call census,kinds,$(TOP),CENSUS_DB=$(CENSUS_FROM)/$(TOP)/6_final.odb)
+	$(call census,kinds,$(SLICE),CENSUS_DB=$(CENSUS_FROM)/$(SLICE)/6_final.odb)
+
 early-top: $(TOP_BUILD)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/3_place.def
 
