@@ -11,9 +11,9 @@ the descriptor's queue, combining up to four entries into one posted write on
 ``rq_wr_``. Configuration packets arrive on ``cfg_in_`` and are answered on
 ``cfg_out_``.
 
-This document is the reference for the RTL, the reference model and the
-testbench. Everything here is seen at the ports of ``crb_top``, except the
-last section, which fixes the ports between ``crb_top`` and ``crb_slice``.
+This specification is the reference for the RTL, the reference model and
+the testbench. Its rules hold at the ports of ``crb_top``, except those for
+the slice partition ports, which hold between ``crb_top`` and ``crb_slice``.
 
 Clock, reset and modes
 ----------------------
@@ -26,10 +26,10 @@ the rising edge.
 the resulting internal reset reaches every register of the block, the slices
 included. While the internal reset is asserted:
 
-- every ``valid`` and ``ready`` output is low;
-- every descriptor slot, credit, queue, tag and ring state is cleared;
-- every tag is placed in quarantine (see `Tags and timeouts`_);
-- every ring is disabled and every register returns to its reset value.
+- all ``valid`` and ``ready`` outputs are low,
+- all descriptor slots, credits, queues, tags and ring states are cleared,
+- all tags are placed in quarantine (see `Tags and timeouts`_),
+- all rings are disabled and all registers return to their reset values.
 
 Memories are not cleared. No memory word is read before it has been written
 since reset, except where this document says that the data read is discarded.
@@ -48,7 +48,7 @@ with it.
 
 Mode ``shift`` holds ``scan_en`` at 1 and shifts the 16 scan chains from
 ``scan_in`` to ``scan_out``. In mode ``func`` ``scan_en`` is 0. The RTL ties
-``scan_out`` low; the chains are stitched in the layout.
+``scan_out`` low, and the chains are stitched in the layout.
 
 Ports
 -----
@@ -192,12 +192,12 @@ Each descriptor is cut into reads at the boundaries of the read size
 covers the bytes of the descriptor between two consecutive multiples of the
 read size, so no read crosses a 4 KB page and a read touches at most eight
 lines. The reads of one descriptor are posted in address order, and the
-descriptors of one slice in posting order. Among slices the order is free: a
+descriptors of one slice in posting order. Among slices the order is free. A
 scheduler takes, round robin by read, a slice whose oldest unposted read has a
 free tag and enough free reorder lines. The block posts at most one read per
-cycle, and after taking a read of ``L`` lines the scheduler takes the next
-no sooner than ``ceil(L/2)`` cycles later. Reads are therefore taken at two
-lines a cycle at most on average, and at most ``2(W - 1) + 8`` lines in any ``W``
+cycle, and after taking a read of ``L`` lines the scheduler takes the next no
+sooner than ``ceil(L/2)`` cycles later. Reads are therefore taken at two lines
+a cycle at most on average, and at most ``2(W - 1) + 8`` lines in any ``W``
 cycles (see Throughput and latency). The spacing holds between the cycles in
 which the scheduler takes reads. Up to two taken headers wait while
 ``rq_rd_ready`` is low, and they can then leave in consecutive cycles.
@@ -237,7 +237,7 @@ specification's figures.
      - tag bits 7 to 0
    * - Last DW BE, First DW BE
      - DW1[7:4], DW1[3:0]
-     - byte enables of the last and first DW; Last DW BE is 0000 when Length is 1
+     - byte enables of the last and first DW, with Last DW BE 0000 when Length is 1
    * - Address
      - DW2 (3 DW), or DW2 = addr[63:32] and DW3 (4 DW)
      - ``{addr[31:2], 2'b00}``
@@ -249,28 +249,29 @@ DW offset 0 to 3. For a one-DW read the two masks are ANDed into First DW BE.
 Tags and timeouts
 -----------------
 
-The block has ``NUM_TAGS`` tags (256, so tag values 256 to 511; the parameter
-accepts 256 to 512 with the two tag memories). Tag index ``i`` goes on the wire as
-tag value ``i + 256``, so tag bits 9 and 8 are never both zero, as PCIe
-requires of 10-bit tags. A completion with a tag value below 256 or at or
-above ``256 + NUM_TAGS`` is unexpected.
+The block has ``NUM_TAGS`` tags. ``NUM_TAGS`` is 256, so the tag values run
+from 256 to 511, and the parameter accepts 256 to 512 with the two tag
+memories. Tag index ``i`` goes on the wire as tag value ``i + 256``, so tag
+bits 9 and 8 are never both zero, as PCIe requires of 10-bit tags. A completion
+with a tag value below 256 or at or above ``256 + NUM_TAGS`` is unexpected.
 
 Each tag is free, outstanding or in quarantine. A tag becomes outstanding when
 its read header is accepted on ``rq_rd_``, and free when the completion that
-carries its read's last line, or one with an error status, is looked up (the
-beat that carries the last line frees the tag; from a completion's first beat
-to its last, ticks skip its tag). A
-prescaler ticks every ``P = 16 * max(1, CPL_TIMEOUT)`` cycles. At each tick
+carries its read's last line, or one with an error status, is looked up. The
+tag is freed at the beat that carries the last line.
+
+A prescaler ticks every ``P = 16 * max(1, CPL_TIMEOUT)`` cycles. At each tick
 the age of every outstanding and quarantined tag goes up by one. A tick that
 finds an outstanding tag at age 2 times its read out, so a read times out
-at least ``2P`` and at most ``3P`` cycles after its header was accepted (exactly
-``2P`` for a header accepted in the cycle of a tick). A tick skips a
-tag whose completion is between its first and last beat, so such a read times
-out one period later if that completion does not end it. The timed-out read
-is folded with an error within ``P`` cycles of its tick (folds are done one
-at a time in cycles with no completion beat). The tag goes into quarantine at
-age 0 when its fold is done, and a tick that finds a quarantined tag at age 2
-frees it. A completion for a tag in quarantine is unexpected.
+at least ``2P`` and at most ``3P`` cycles after its header was accepted. A
+header accepted in the cycle of a tick times out exactly ``2P`` later. A tick
+skips a tag whose completion is between its first and last beat, so such a
+read times out one period later if that completion does not end it. The
+timed-out read is folded with an error within ``P`` cycles of its tick. Folds
+are done one at a time, in cycles with no completion beat. The tag goes into
+quarantine at age 0 when its fold is done, and a tick that finds a
+quarantined tag at age 2 frees it. A completion for a tag in quarantine is
+unexpected.
 
 Freeing by completion and closing by timeout are one transition of the tag's
 state. If a completion is looked up in the cycle in which a tick would time
@@ -324,7 +325,7 @@ one 64-byte aligned line of host address space, byte ``j`` of the line on
 ``cpl_data[8j+7:8j]``. A completion with data has one beat for each line from
 its first byte to its last. A completion without data has one beat, with
 ``cpl_sop`` and ``cpl_eop`` both set, whose data is ignored. ``cpl_be`` is
-not used: every line of a read is carried by exactly one beat, so the block
+not used. Each line of a read is carried by exactly one beat, so the block
 writes whole lines and releases only the descriptor's bytes.
 
 The first byte of a completion lies ``R - byte_count`` bytes after the first
@@ -335,11 +336,11 @@ line after that plus ``k``.
 
 A completion is handled as follows:
 
-- Fmt and Type other than Cpl (000, 01010) or CplD (010, 01010), a tag that is
-  not outstanding, or a byte count of zero or larger than the read: the
-  completion is unexpected. All its beats are dropped and the drop is counted
-  in ``DROP_COUNTS.UNEXPECTED``.
-- Status SC with data: each beat is written into its reorder line. The
+- A completion is unexpected if its Fmt and Type are other than Cpl (000,
+  01010) or CplD (010, 01010), if its tag is not outstanding, or if its byte
+  count is zero or larger than the read. All its beats are dropped and the
+  drop is counted in ``DROP_COUNTS.UNEXPECTED``.
+- With status SC and data, each beat is written into its reorder line. The
   completion's lines are folded into the descriptor's arrival bitmap after
   its last beat. If EP is set, those lines, and only those, are marked with an
   error. If the completion carries the read's last line, it frees the tag,
@@ -347,7 +348,7 @@ A completion is handled as follows:
   an error, because the completions of one read arrive in address order and
   a missing one is lost. Beats past the read's last line are dropped.
 - Any other status (UR, CA, CRS and the reserved codes), or status SC without
-  data: the read ends. Every line of the read that has not arrived is folded
+  data, ends the read. Every line of the read that has not arrived is folded
   with an error, and the tag is freed.
 - A timeout ends the read in the same way: every line that has not arrived is
   folded with an error, and the timeout is counted in
@@ -361,9 +362,9 @@ A completion with a status other than SC ends its read whatever its byte
 count; the byte count is checked only for status SC, so an SC completion
 without data and with a bad byte count is unexpected. A completion with a
 bad Fmt or Type, or with a tag that is not outstanding, is unexpected
-whatever its status. ``DROP_COUNTS.UNEXPECTED`` counts dropped completions, one for each,
-at their first beat. Beats dropped after reset before the first ``cpl_sop``,
-and beats past a read's last line, are not counted.
+whatever its status. ``DROP_COUNTS.UNEXPECTED`` counts each dropped
+completion once, at its first beat. Beats dropped after reset before the
+first ``cpl_sop``, and beats past a read's last line, are not counted.
 
 ``cpl_ready`` is high in every cycle after reset, except that the block may
 hold it low for up to 16 cycles in a row while it folds timed-out reads.
@@ -402,13 +403,14 @@ entry and writes it to ring ``q`` of the descriptor's queue.
    * - [21:16]
      - queue
    * - [22]
-     - data error: some line was folded with an error
+     - data error, set when some line was folded with an error
    * - [23]
      - bad length
    * - [36:24]
      - length, as ``dsc_len``
    * - [79:64]
-     - ring index: the entry's position in the ring, counted from the ring's enable, modulo 65,536
+     - ring index, the entry's position in the ring counted from the ring's
+       enable, modulo 65,536
    * - [127]
      - phase
    * - others
@@ -421,20 +423,19 @@ the first pass through the ring after the enable, 0 on the second, and so on,
 so the host finds new entries without a producer index.
 
 Four consecutive entries of a ring share one 64-byte line. The block sends a
-line when its fourth entry has been formed, or when the flush timer of the
-ring expires with entries of the line not yet sent. A posted write carries
-exactly the entries formed since the line was last written, and no others:
-its address is that of its first entry, its length is 4 DW per entry, and
-entry slot ``t`` of the line (``n mod 4``) travels on
-``rq_wr_data[128t+127:128t]``. Data bytes outside the written entries are
-zero. A line flushed with one, two or three entries is completed later by a
-write of the remaining slots, so the host never sees an entry twice or a
-stale entry with the current phase.
+line when its fourth entry has been formed, or when the flush timer of the ring
+expires with entries of the line not yet sent. A posted write carries exactly
+the entries formed since the line was last written. Its address is that of its
+first entry, its length is 4 DW per entry, and entry slot ``t`` of the line
+(``n mod 4``) travels on ``rq_wr_data[128t+127:128t]``. Data bytes outside the
+written entries are zero. A line flushed with one, two or three entries is
+completed later by a write of the remaining slots, so the host never sees an
+entry twice or a stale entry with the current phase.
 
 An entry is formed when the ring writer takes it from its slice's entry
 queue, one to a few cycles after the slice offers it. A shared flush timer
-ticks every ``T = max(1, RING_FLUSH_TICK)`` cycles. A
-line whose first unsent entry was formed before a tick is sent at the next
+ticks every ``T = max(1, RING_FLUSH_TICK)`` cycles. A line whose first unsent
+entry was formed before a tick is sent at the next
 tick after that one, so between ``T + 1`` and ``2T`` cycles after the entry,
 plus the wait for ``rq_wr_ready`` and for other rings due at the same tick
 (lower ring numbers go first). Whether an entry formed in the cycle of a
@@ -449,7 +450,7 @@ the address's bits 63 to 32 are not zero.
 
 The block does not know how far the host has read a ring. The number of
 descriptors posted to queue ``q`` whose completion entries the host has not
-yet consumed must never exceed the ring's size. The driver of the DMA read
+yet consumed must not exceed the ring's size. The driver of the DMA read
 engine enforces this, since it both posts the descriptors and consumes the
 entries. A ring that overflows overwrites entries that the host has not read.
 
@@ -477,7 +478,7 @@ marked by ``cfg_in_last``. Every request gets one response packet on
      - register index
    * - write data
      - [63:0]
-     - the register's new value; a write request is exactly two words
+     - the register's new value
    * - response header
      - [63:60], [47:32], [15:0]
      - the request's opcode, ID and index
@@ -488,9 +489,10 @@ marked by ``cfg_in_last``. Every request gets one response packet on
      - [63:0]
      - follows a read response with status 0
 
-A read request is one word. A packet of another length, or with another
-opcode, gets status 2 and changes nothing. Response headers with status other
-than 0 have no data word. Reserved bits are written as zero and read as zero.
+A write request is two words and a read request is one word. A packet of
+another length, or with another opcode, gets status 2 and changes nothing.
+Response headers with status other than 0 have no data word. Reserved bits are
+written as zero and read as zero.
 
 .. list-table:: Registers (64 bits each, by index)
    :header-rows: 1
@@ -519,7 +521,7 @@ than 0 have no data word. Reserved bits are written as zero and read as zero.
      - COMMAND
      - WO
      - 0
-     - [0] QUARANTINE_RELEASE; reads as zero
+     - [0] QUARANTINE_RELEASE, reads as zero
    * - 0x0004
      - RING_FLUSH_TICK
      - RW
@@ -534,7 +536,8 @@ than 0 have no data word. Reserved bits are written as zero and read as zero.
      - DROP_COUNTS
      - RO
      - 0
-     - [31:0] UNEXPECTED, [47:32] TIMEOUTS, [63:48] DISABLED_RING; each saturates
+     - [31:0] UNEXPECTED, [47:32] TIMEOUTS, [63:48] DISABLED_RING, each
+       saturating
    * - 0x0100 + q
      - RING_BASE[q]
      - RW
@@ -560,23 +563,24 @@ changes nothing. Until written, RING_BASE and RING_SIZE read as zero. Reserved
 bits of a written value are ignored.
 
 Only a change of a ring's enable bit from 0 to 1 starts the ring, at entry 0
-with phase 1 and an empty line; writing 1 to an enabled ring's bit changes
+with phase 1 and an empty line. Writing 1 to the bit of an enabled ring changes
 nothing. Clearing the bit discards the ring's entries that have not been sent,
 and counts each in ``DROP_COUNTS.DISABLED_RING``. An entry formed for a
-disabled ring is dropped and counted there too. A disabled ring's
-RING_STATUS keeps its last index and phase until the ring is enabled again.
+disabled ring is dropped and counted there too. A disabled ring's RING_STATUS
+keeps its last index and phase until the ring is enabled again.
 
 Software disables a ring only when every entry of its queue has been written
-to the host (an entry can wait up to ``2T`` cycles for its flush); otherwise
-each entry formed around the change is either written once, with its correct
-content, or dropped and counted, and which one is free. Before enabling a
+to the host, and an entry can wait up to ``2T`` cycles for its flush. If the
+ring is disabled sooner, each entry formed around the change is either
+written once, with its correct content, or dropped and counted, and which one
+is free. Before enabling a
 ring, software clears the ring's memory in the host (or at least every phase
 bit), because a ring starts again at entry 0 with phase 1, so an old entry left
 there would read as new.
 
 A write takes effect before its response is sent, and a read returns the value
 after every earlier request. Software changes ``READ_SIZE`` and
-``REQUESTER_ID`` only while no descriptor is in flight; a read posted around
+``REQUESTER_ID`` only while no descriptor is in flight. A read posted around
 such a change may use the old or the new value, and every read still lies
 within one boundary of the size it uses. A new ``CPL_TIMEOUT`` or
 ``RING_FLUSH_TICK`` takes effect within one period of the old value.
@@ -588,13 +592,13 @@ The block accepts one completion beat and sends one release beat in every
 cycle. Each slice writes and releases up to one line per cycle. A reorder line
 is held from the post of its read until it is read out for release, so the 512
 lines of the four slices sustain the full rate while the round trip plus the
-reorder wait stays under about 480 cycles, and only while the traffic is
-spread over the slices: one slice holds 128 lines. The sustained workload
+reorder wait stays under about 480 cycles, and only while the traffic is spread
+over the slices, because one slice holds 128 lines. The sustained workload
 therefore sends successive descriptors to slices 0, 1, 2, 3 in turn, with a
-random queue within each slice. Under that condition, with 4 KB descriptors
-at 64-byte aligned addresses and reads returned 368 to 431 cycles after their
-post (400 on average, out of order within that 64-cycle window), the steady
-state reaches 64 bytes per cycle both in (``cpl_``) and out (``rel_``).
+random queue within each slice. Under that condition, with 4 KB descriptors at
+64-byte aligned addresses and reads returned 368 to 431 cycles after their post
+(400 on average, out of order within that 64-cycle window), the steady state
+reaches 64 bytes per cycle both in (``cpl_``) and out (``rel_``).
 
 The post rate of two lines a cycle sets how a cold start fills the reorder
 lines. At the header rate of eight lines a cycle, the first 512 lines are
@@ -615,9 +619,9 @@ credits cannot be caught up, since credits return at the rate of ``rel_``.
 The steady state is measured over a window that starts once the first 16
 descriptors (four a slice) have been released, after the gap that the first
 wave of reads leaves one round trip later, and ends when the last descriptor
-is accepted; bytes are counted at the pins (completion data
-bytes of accepted beats, and ``rel_keep`` bits of sent beats) and divided by
-the window's cycles. An unaligned 4 KB descriptor needs 65 completion beats for
+is accepted. Bytes are counted at the pins (completion data bytes of accepted
+beats, and ``rel_keep`` bits of sent beats) and divided by the window's
+cycles. An unaligned 4 KB descriptor needs 65 completion beats for
 64 release beats, so a workload of unaligned descriptors cannot reach 64
 bytes per cycle on both streams at once.
 
@@ -644,7 +648,8 @@ Requests that meet
        lookup that matches two entries of one tag takes the newer. The pool
        issues a tag only from a bank whose buffer has room.
    * - tag state: free by completion against timeout
-     - One transition. The first wins; in the same cycle the completion wins.
+     - One transition. The first wins, and in the same cycle the completion
+       wins.
    * - bitmap write port: fold against clear
      - There is no clear write. Allocation sets a fresh flag of the slot, a
        fold for a fresh slot writes the whole word, and a read of a fresh slot
@@ -666,8 +671,8 @@ Requests that meet
      - Back-to-back entries of one ring are merged through a forwarding
        register, so each entry sees every earlier one.
    * - ring reprogramming with entries in flight
-     - See `Configuration`_: each such entry is written once or dropped and
-       counted.
+     - Each such entry is written once or dropped and counted (see
+       `Configuration`_).
 
 Slice partition ports
 ---------------------
@@ -686,17 +691,16 @@ by the top next to the slice.
      - meaning
    * - ``cw_wr_valid``, ``cw_wr_line[6:0]``, ``cw_wr_err``, ``cw_wr_data[511:0]``
      - in
-     - write one beat into reorder line ``cw_wr_line``; ``cw_wr_err`` marks
-       the line as poisoned, and a write without it clears the line's mark
+     - write one beat into reorder line ``cw_wr_line``. ``cw_wr_err`` marks
+       the line as poisoned, and a write without it clears the line's mark.
    * - ``cw_fold_valid``, ``cw_fold_slot[5:0]``, ``cw_fold_first[6:0]``,
        ``cw_fold_count[2:0]``, ``cw_fold_line[6:0]``, ``cw_fold_err``
      - in
      - fold descriptor lines ``first`` to ``first + count`` of ``slot``
-       (reorder lines from ``cw_fold_line`` on) into the arrival bitmap; with
+       (reorder lines from ``cw_fold_line`` on) into the arrival bitmap. With
        ``err``, lines of the range that have not been written are also
-       marked as errors (a line of the head that has already been read out,
-       and a line written in the fold's own cycle at the pins, count as
-       written)
+       marked as errors. A line of the head that has already been read out,
+       and a line written in the fold's cycle at the pins, count as written.
    * - ``da_valid``, ``da_slot[5:0]``, ``da_queue[5:0]``, ``da_cookie[15:0]``,
        ``da_offset[5:0]``, ``da_length[12:0]``
      - in
@@ -704,12 +708,12 @@ by the top next to the slice.
        length)
    * - ``cr_line``, ``cr_slot``
      - out
-     - one reorder line read out, high in the cycle of its memory read;
-       one slot retired
+     - ``cr_line`` is high for one cycle for each reorder line read out, in
+       the cycle of its memory read, and ``cr_slot`` for each slot retired
    * - ``rl_avail``
      - out
-     - one more release beat has been committed; its grant may come at the
-       slice's pin from the second cycle after the announce on
+     - one more release beat has been committed. Its grant may come at the
+       slice's pin from the second cycle after the announce on.
    * - ``rl_ready``
      - in
      - grant of one announced beat
@@ -718,12 +722,13 @@ by the top next to the slice.
      - out
      - the granted beat, exactly 2 cycles after the cycle in which
        ``rl_ready`` is high at the slice's pin, so at most one beat arrives
-       at the top in any cycle; ``rl_bytes`` is the count of valid bytes (1
-       to 64)
+       at the top in any cycle. ``rl_bytes`` is the count of valid bytes (1
+       to 64), and every ``rl_data`` byte past it is zero.
    * - ``ce_valid``, ``ce_queue[5:0]``, ``ce_cookie[15:0]``,
        ``ce_length[12:0]``, ``ce_status[1:0]``
      - out
-     - one completion entry; status bit 0 data error, bit 1 bad length
+     - one completion entry, with status bit 0 for a data error and bit 1
+       for a bad length
    * - ``ce_ready``
      - in
      - return of one entry credit; the slice has 4 credits after reset
@@ -734,12 +739,11 @@ credits, so a descriptor's lines are contiguous in the ring and the slice
 releases lines strictly in ring order. The top never grants more release
 beats than have been announced, and grants at most one beat in any cycle over
 all four slices. A slice must therefore be able to send every announced beat 2
-cycles after its grant, whenever the grant comes: it announces a beat only
+cycles after its grant, whenever the grant comes. It announces a beat only
 once the beat is in its output queue, or certain to be there by then. The
 top's input register and grant register put at least two cycles between an
 announce leaving the slice and its grant arriving.
 
 The top sends an error fold for a read only between completions of that
 read, never between the beats of one of them, because a line that is written
-but not yet folded counts as arrived in a slot other than the head. Every ``rl_data`` byte past ``rl_bytes`` is
-zero.
+but not yet folded counts as arrived in a slot other than the head.
