@@ -13,16 +13,16 @@ summary line. It runs outside CI.
 
 Each model checks ownership (no tag or slot serves two reads at once), data
 (every line holds its own read's data or an error), order, and progress.
-Progress is a rumur liveness property: from every reachable state, a state in
-which all work has ended can still be reached. Fields that carry no meaning in
-a state (a free tag's age, a free slot's owner) are undefined, to keep equal
-states equal.
+Progress is a rumur liveness property, which holds when a state in which all
+work has ended can still be reached from every reachable state. Fields that
+carry no meaning in a state (a free tag's age, a free slot's owner) are
+undefined, to keep equal states equal.
 
 Results
 -------
 
-Figures are from one ``make model`` run with 4 checker threads on the
-project machine, with the models as committed.
+The figures come from one ``make model`` run with 4 checker threads on the
+models of commit b4adf2b, which have not changed since.
 
 .. list-table:: make model
    :header-rows: 1
@@ -215,7 +215,7 @@ Lost first completion of a split read
   Cymophane-CRB interface specification, section Completions). If an earlier
   completion of the read was dropped, for example for an out-of-range tag, its
   lines never arrive, and with the tag free the read never times out. The
-  slice then waits for ever. The trace:
+  slice then waits forever. The trace:
 
   #. Read 0 (2 lines) is posted.
   #. The completion for line 0 arrives with its tag out of range and is
@@ -248,8 +248,8 @@ Timeout between a completion's lookup and its fold
   ``model_cex_timeout_under_completion.txt``.
 
 Quarantine after reset shorter than a read's own protection
-  After reset the tags are held for three ticks of the longest period
-  (section Tags and timeouts). A read posted just before the reset, with
+  After reset the tags were held for three ticks of the longest period. A
+  read posted just before the reset, with
   ``CPL_TIMEOUT`` at its maximum, would otherwise have been protected until
   the sixth tick. The trace:
 
@@ -262,10 +262,9 @@ Quarantine after reset shorter than a read's own protection
      answers with it" fails.
 
   With a hold of 4 or 5 ticks the model still fails, and with 6 it passes.
-  Fix, now in the specification: the three ticks after reset come at twice
-  the longest period, which the model holds as six ticks of the longest
-  period. Case:
-  ``model_cex_reset_quarantine_short.txt``.
+  Fix, now in the specification (section Tags and timeouts): the three ticks
+  after reset come at twice the longest period, which the model holds as six
+  ticks of the longest period. Case: ``model_cex_reset_quarantine_short.txt``.
 
 Head retires before the next slot's bitmap is read
   With no stall, a descriptor with zero or one line could retire before the
@@ -313,7 +312,8 @@ Checking the checkers
 ---------------------
 
 Each model has a one-line fault in ``tests/faults/``. We applied each patch
-with ``git apply``, ran ``make model``, and saw it fail, then reverted it.
+with ``git apply``, ran ``make model``, saw it fail, and reverted the patch.
+Both patches still apply to the models of b4adf2b.
 
 .. list-table:: Faults
    :header-rows: 1
@@ -334,13 +334,15 @@ with ``git apply``, ran ``make model``, and saw it fail, then reverted it.
 seconds (``MODEL_TIME_LIMIT=5``, bitmap_pipeline ran out of time) and with
 rumur missing from the path.
 
+The ``cex`` run of the testbench replays the five cases. In the slice's
+first full sign-off it stopped at its watchdog on the timeout case, because
+``COMMAND.QUARANTINE_RELEASE`` did not end the slow ticks after reset. Commit
+ef9af82 fixed that, and the run has passed since the second full sign-off of
+the slice (run record "Slice: first full sign-off").
+
 Not checked
 -----------
 
-- The ``cex`` run of the testbench replays the five cases. In the slice's
-  first full sign-off it failed on the timeout case, because
-  ``COMMAND.QUARANTINE_RELEASE`` did not end the slow ticks after reset.
-  Commit ef9af82 fixes that, and no run record shows the run passing yet.
 - The RTL was read only where a finding named it, and the models were not
   compared with it in any other way.
 - The bitmap model at 4 lines was checked without its liveness property only.
