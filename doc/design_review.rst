@@ -1,38 +1,36 @@
 Cymophane-CRB design review
 ===========================
 
-The plan was reviewed twice against the requirements, each time by working
-concrete cases through it: areas and pin counts against the floorplan, budgets
-across the boundary and the corners, the clock and power plans, and the
-design's own hazards. Cases DR-1 to DR-15 come from the first review and
-SR-1 to SR-5 from the second. Each fix now stands in the Cymophane-CRB
-interface specification or in the Cymophane-CRB plan. The specification's
-later changes were reviewed in the same way (cases SP-1 to SP-10), and the
-findings of the protocol models are listed as cases MF-1 to MF-6.
+Cases DR-1 to DR-15 and SR-1 to SR-5 come from two reviews of the plan, in
+which concrete situations were worked through it: areas and pin counts
+against the floorplan, budgets across the boundary and the corners, the clock
+and power plans, and the design's hazards. Cases SP-1 to SP-10 come from a
+review of the same kind of the specification's later changes, and MF-1 to
+MF-6 are the findings of the protocol models. A fix stands in the
+Cymophane-CRB interface specification or in the Cymophane-CRB plan unless its
+case says otherwise.
 
-The last column names the run that covers each case. Top-level bench runs
-are selected with ``+test=NAME`` in ``tb/crb_tb.sv``: ``workload``,
-``latency``, ``errors``, ``timeouts``, ``descriptors``, ``rings``, ``reset``,
-``backpressure``, ``config``, ``cex`` and ``random``. The four-state reset
-check is ``tests/reset_x``, the protocol models are under ``model/``, and the
-layout runs have their records under ``runs/``. The unit benches named below
-run with ``make unit-bench``, in CI too, and pass on commit f8360e7. The tag
-pool's unit bench, which no case names, runs at 512 tags and fails its
-check of the fold bound, and is listed in ``tb/pending``.
+The last column names the runs that aim at each case. They are the runs of
+the top-level testbench and its unit benches (testbench notes, sections Runs
+and Unit testbenches), the four-state reset check in ``tests/reset_x``, the
+protocol models in ``model/`` and the layout runs, whose records are in
+``runs/``. Naming a run says that it aims at the case, not that it passes.
 
 Run status
 ----------
 
-Naming a run here says that the run aims at the case, not that it passes.
-The release run (run record "Release: RTL freeze and make signoff from a
-clean checkout") rebuilt both levels from a clean clone of 8b9d0b5. The
-slice passed the whole sign-off command, and at the top every check passed
-but for two rows of ``tb/pending`` under which nothing failed any more. All
-twelve runs of the top's testbench pass on the RTL and on both netlists from
-random starts. The testbench prints 64.00 bytes per cycle in and out
-(``workload``, seed 1), 15 cycles of latency in all eight cases
-(``latency``) and 256 reads in flight (``tags``). At seeds 2 to 5 the
-completion figure is 63.96 to 63.99, which ``tb/pending`` lists.
+The release run rebuilt both levels from a clean clone of 8b9d0b5, and a
+whole ``make signoff`` from a clean clone of 0631a05 rebuilt the same layout
+and gave SIGNOFF PASS at both levels, with every own check passing (run
+record "Release: RTL freeze and make signoff from a clean checkout"). In
+both, all twelve runs of the top's testbench pass on the RTL and on both
+netlists from random starts.
+
+The paced posts of the read scheduler (a692718, case SP-10) and the clock
+gate sizes of the top's layout (1c4c3ba) came after that run, and no run
+record shows a sign-off run that includes them yet. On 1c4c3ba every unit
+bench passes except the tag pool's, which is a listed miss (testbench notes,
+section Unit testbenches).
 
 First and second review of the plan
 -----------------------------------
@@ -44,7 +42,7 @@ First and second review of the plan
    * - case
      - severity
      - fix or reason
-     - covered by
+     - runs
    * - DR-1. Descriptors with a bad length or a page crossing held reorder
        lines that never came back, and the splitter stopped. A 4096-byte
        descriptor at byte 32 spans 65 lines.
@@ -69,9 +67,8 @@ First and second review of the plan
      - Lines are taken per read at post and returned at read-out. Each slice
        has an intake queue of four and the scheduler is round robin.
      - ``workload``: five workloads from cold starts at seeds 1 to 5, judged
-       at their worst to four decimals. 64.0000 bytes per cycle on ``cpl_``
-       and ``rel_`` with no idle completion cycle once posts are paced to two
-       lines a cycle (a692718, case SP-10).
+       at their worst to four decimals. The figures with paced posts are
+       under SP-10.
    * - DR-4. A poisoned first completion of a split read closed the read,
        and the later completions wrote into newer descriptors.
      - serious
@@ -110,15 +107,15 @@ First and second review of the plan
        beats granted and in flight (six), with a bypass.
      - ``backpressure``: ``rel_ready`` toggled at random and held low for a
        long stretch. The merge's unit bench has full rate, random
-       backpressure and a long stall. The queue's cost is in the plan's
-       cell counts.
+       backpressure and a long stall. The queue's cost is in the plan,
+       section Size at first synthesis.
    * - DR-9. Decoding the fold range, ORing it in and finding the prefix in
        one cycle would not close.
      - minor
      - The slice decodes the fold mask and registers it first.
-     - The slice's routed timing at SS, +83.0 ps of setup slack (run record
-       "Slice: first full sign-off"). The register files have a typical
-       view only, so the figure is an estimate.
+     - The slice's routed timing at SS, +64.4 ps of setup slack in the
+       release run. The register files have a typical view only, so the
+       figure is an estimate.
    * - DR-10. The latency budget left out registers.
      - minor
      - Every register is listed (15 in the plan, limit 16).
@@ -173,8 +170,8 @@ First and second review of the plan
        forbid. A completer with 8-bit tags returns 0x105 as 0x005, which
        would land on tag 0x005's read.
      - serious
-     - Tags go on the wire as 256 to 767, and any other value is
-       unexpected.
+     - Tag index ``i`` goes on the wire as ``i + 256`` (256 to 511 with the
+       block's 256 tags), and any other value is unexpected.
      - ``errors``: aliased and high tags on live reads, and tag values 0,
        256, 767, 768 and 1023 while no read is outstanding, each dropped
        and counted.
@@ -192,7 +189,7 @@ First and second review of the plan
        the block has no consumer index.
      - serious
      - No fix in the block, which cannot see how far the host has read. The
-       driver of the DMA read engine must never have more descriptors of a
+       driver of the DMA read engine must not have more descriptors of a
        queue outstanding than its ring holds. The integration notes state
        the rule.
      - Nothing in the block to test. The testbench keeps to the rule.
@@ -215,9 +212,9 @@ First and second review of the plan
 Review of the specification's changes
 -------------------------------------
 
-A second review went through the specification as changed for the RTL and
-the testbench. Each case was settled in the specification, and where a
-commit says so in the RTL, or stays open and is listed.
+These cases concern the specification as changed for the RTL and the
+testbench. Each is settled in the specification, with the RTL commit where
+the RTL changed, or stays open and is listed.
 
 .. list-table:: Cases in the specification
    :header-rows: 1
@@ -226,7 +223,7 @@ commit says so in the RTL, or stays open and is listed.
    * - case
      - severity
      - outcome
-     - covered by
+     - runs
    * - SP-1. The slow ticks after reset also timed every read posted after
        ``QUARANTINE_RELEASE``. A lost read then timed out only after about
        6.3 million cycles, and its slot and lines blocked the slice's
@@ -240,7 +237,7 @@ commit says so in the RTL, or stays open and is listed.
      - ``timeouts``: a lost read posted after the release, at
        ``CPL_TIMEOUT`` 16, must be counted between ``2P`` and ``3P``.
        ``cex``: the 63 unanswered reads of the timeout case. Both failed
-       before the fix (see Run status).
+       before the fix and pass in the release run.
    * - SP-2. Line 64 of a 65-line descriptor seemed to have no arrival bit,
        since a bitmap word holds 64 lines.
      - serious
@@ -297,10 +294,9 @@ commit says so in the RTL, or stays open and is listed.
      - minor
      - Open, listed in the plan's Risks. With ``NUM_TAGS`` at 256 the rate
        at 64-byte reads is also bound by the tags.
-     - ``tags`` (bench of 1a9c272, seed 1): 39.59 bytes per cycle on
-       ``cpl_`` and 39.28 on ``rel_`` at 64-byte reads and the workload's
-       round trip, with 247 of the 256 tags in flight on average. The load
-       on the tag table banks is not measured.
+     - ``tags`` measures the rate at 64-byte reads and the workload's round
+       trip, which the 256 tags bound (testbench notes, section Rate at
+       64-byte reads). The load on the tag table banks is not measured.
    * - SP-9. Configuration writes under traffic had no stated outcome.
      - minor
      - Settled for ``READ_SIZE``, ``REQUESTER_ID``, ``CPL_TIMEOUT`` and
@@ -315,12 +311,12 @@ commit says so in the RTL, or stays open and is listed.
        cycle at worst over seeds 1 to 5).
      - serious
      - The scheduler waits ``ceil(L/2)`` cycles after a read of ``L`` lines
-       (a692718). A review of that rule found three statements to correct:
-       the catch-up rate after a stall holds only for even line counts and
-       not for stalls on ``rel_ready`` or line credits, the two lines a
-       cycle hold on average (at most ``2(W - 1) + 8`` in ``W`` cycles), and
-       the spacing holds between the scheduler's picks, not at the pins.
-       The specification states all three.
+       (a692718). Three statements of the rule were then corrected in the
+       specification. The catch-up rate after a stall holds only for even
+       line counts and not for stalls on ``rel_ready`` or line credits, the
+       two lines a cycle hold on average (at most ``2(W - 1) + 8`` in ``W``
+       cycles), and the spacing holds between the scheduler's picks, not at
+       the pins.
      - ``workload``: 64.0000 bytes per cycle and no idle completion cycle at
        seeds 1 to 15, and in runs of 1,280 and 5,120 descriptors at seeds 1
        to 5 (bench of 17dae4b with a692718). No run measures a cold start
@@ -335,7 +331,7 @@ settles each of them.
 
    * - point
      - settled as
-     - covered by
+     - runs
    * - when a tag is freed
      - at the beat that carries the read's last line, and ticks skip a tag
        from a completion's first beat to its last
@@ -374,8 +370,8 @@ Protocol model findings
 
 Each finding is a counterexample of ``model/tag_protocol.m`` or
 ``model/bitmap_pipeline.m``, except MF-6, which was found by reasoning. The
-protocol models note gives the traces, and each counterexample has a case in
-``tests/cases/`` that the ``cex`` run replays.
+traces are in Protocol models, section Findings, and each counterexample has
+a case in ``tests/cases/`` that the ``cex`` run replays.
 
 .. list-table:: Model findings
    :header-rows: 1
@@ -384,7 +380,7 @@ protocol models note gives the traces, and each counterexample has a case in
    * - case
      - severity
      - outcome
-     - covered by
+     - runs
    * - MF-1. A lost first completion of a split read left its lines empty,
        and with the tag freed by the last completion the read never timed
        out.
