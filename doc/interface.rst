@@ -54,7 +54,7 @@ Ports
 -----
 
 All buses are little-endian bit vectors. Every port is registered next to its
-pin. Every stream uses valid and ready: a transfer happens in a cycle in which
+pin. Every stream uses valid and ready. A transfer happens in a cycle in which
 both are high, and a source that raises ``valid`` holds it and every other
 signal of the stream until the transfer.
 
@@ -97,7 +97,7 @@ signal of the stream until the transfer.
    * - ``dsc_queue[5:0]``
      - in
      - west
-     - queue; selects slice ``dsc_queue[1:0]`` and ring ``dsc_queue``
+     - queue, which selects slice ``dsc_queue[1:0]`` and ring ``dsc_queue``
    * - ``dsc_cookie[15:0]``
      - in
      - west
@@ -350,7 +350,7 @@ A completion is handled as follows:
 - Any other status (UR, CA, CRS and the reserved codes), or status SC without
   data, ends the read. Every line of the read that has not arrived is folded
   with an error, and the tag is freed.
-- A timeout ends the read in the same way: every line that has not arrived is
+- A timeout ends the read in the same way. Every line that has not arrived is
   folded with an error, and the timeout is counted in
   ``DROP_COUNTS.TIMEOUTS``.
 
@@ -359,7 +359,7 @@ bytes, every release beat that carries a byte of such a line has ``rel_err``
 set, and the descriptor's completion entry has its data error bit set.
 
 A completion with a status other than SC ends its read whatever its byte
-count; the byte count is checked only for status SC, so an SC completion
+count. The byte count is checked only for status SC, so an SC completion
 without data and with a bad byte count is unexpected. A completion with a
 bad Fmt or Type, or with a tag that is not outstanding, is unexpected
 whatever its status. ``DROP_COUNTS.UNEXPECTED`` counts each dropped
@@ -731,7 +731,7 @@ by the top next to the slice.
        for a bad length
    * - ``ce_ready``
      - in
-     - return of one entry credit; the slice has 4 credits after reset
+     - return of one entry credit, of which the slice has 4 after reset
 
 The top allocates slots in order (slot numbers 0 to 63, wrapping) against the
 slot credits, and reorder lines in order (0 to 127, wrapping) against the line
