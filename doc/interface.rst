@@ -4,8 +4,8 @@ Cymophane-CRB interface specification
 Cymophane-CRB reorders PCIe read completions for the DMA read engine of the
 SmartNIC. The engine posts descriptors of up to 4 KB on ``dsc_``. The block
 cuts each descriptor into memory reads, sends their headers on ``rq_rd_``,
-takes the completions back on ``cpl_`` in any order, and releases every
-descriptor's bytes on ``rel_`` in posting order, realigned to byte 0. For each
+takes the completions back on ``cpl_`` in any order, and releases the bytes of
+each descriptor on ``rel_`` in posting order, realigned to byte 0. For each
 finished descriptor it writes a 16-byte completion entry into the host ring of
 the descriptor's queue, combining up to four entries into one posted write on
 ``rq_wr_``. Configuration packets arrive on ``cfg_in_`` and are answered on
@@ -19,8 +19,8 @@ Clock, reset and modes
 ----------------------
 
 ``core_clk`` is the only clock. It runs at 1.0 GHz in mode ``func`` and at
-100 MHz in mode ``shift``. Every input is sampled and every output changes on
-the rising edge.
+100 MHz in mode ``shift``. Inputs are sampled and outputs change on the rising
+edge.
 
 ``core_rst_n`` is active low and synchronous. It enters a reset pipeline, and
 the resulting internal reset reaches every register of the block, the slices
@@ -171,7 +171,7 @@ that a descriptor touches from 0: line 0 holds byte ``dsc_addr``, and a
 descriptor of length ``L`` at start offset ``s = dsc_addr[5:0]`` spans
 ``ceil((s + L) / 64)`` lines, at most 65. Line 64 is reached only by a
 descriptor of 4,034 bytes or more that starts past byte 0 of a line, and it
-has its own arrival bit like every other line.
+has an arrival bit like the other lines.
 
 A descriptor of length 0 or over 4096 has a bad length. It takes a slot in its
 slice and no lines, posts no reads, releases no bytes, and writes a completion
@@ -355,7 +355,7 @@ A completion is handled as follows:
   ``DROP_COUNTS.TIMEOUTS``.
 
 A line marked with an error, by EP or by an error fold, is released as zero
-bytes, every release beat that carries a byte of such a line has ``rel_err``
+bytes, each release beat that carries a byte of such a line has ``rel_err``
 set, and the descriptor's completion entry has its data error bit set.
 
 A completion with a status other than SC ends its read whatever its byte
@@ -458,7 +458,7 @@ Configuration
 -------------
 
 Configuration packets are sequences of 64-bit words on ``cfg_in_``, the last
-marked by ``cfg_in_last``. Every request gets one response packet on
+marked by ``cfg_in_last``. Each request gets one response packet on
 ``cfg_out_``, in request order.
 
 .. list-table:: Request and response words
@@ -588,7 +588,7 @@ within one boundary of the size it uses. A new ``CPL_TIMEOUT`` or
 Throughput and latency
 ----------------------
 
-The block accepts one completion beat and sends one release beat in every
+The block accepts one completion beat and sends one release beat in each
 cycle. Each slice writes and releases up to one line per cycle. A reorder line
 is held from the post of its read until it is read out for release, so the 512
 lines of the four slices sustain the full rate while the round trip plus the
@@ -669,7 +669,7 @@ Requests that meet
        the ring writer goes first and the configuration access waits.
    * - combining line: read-modify-write of one ring
      - Back-to-back entries of one ring are merged through a forwarding
-       register, so each entry sees every earlier one.
+       register, so each entry sees all earlier ones.
    * - ring reprogramming with entries in flight
      - Each such entry is written once or dropped and counted (see
        `Configuration`_).
@@ -723,7 +723,7 @@ by the top next to the slice.
      - the granted beat, exactly 2 cycles after the cycle in which
        ``rl_ready`` is high at the slice's pin, so at most one beat arrives
        at the top in any cycle. ``rl_bytes`` is the count of valid bytes (1
-       to 64), and every ``rl_data`` byte past it is zero.
+       to 64), and the ``rl_data`` bytes past it are zero.
    * - ``ce_valid``, ``ce_queue[5:0]``, ``ce_cookie[15:0]``,
        ``ce_length[12:0]``, ``ce_status[1:0]``
      - out
