@@ -841,21 +841,21 @@ The rework held register stages inverted where their output feeds the next
 stage, and shared one merge register between the slice pairs.
 
 The slice came in under its estimate, so the whole excess is the top's.
-Three causes were named at first synthesis, and the census of the frozen
+Three causes were named at first synthesis, and the census of the release
 netlist below gives their figures:
 
 - The kit's flops have an inverted output only, so a register whose
   polarity synthesis keeps costs about two cells, a flop and an inverter.
-  5,073 of the top's cells (9.7%) are inverters straight after a register.
+  5,628 of the top's cells (10.7%) are inverters straight after a register.
 - The release merge holds six queue beats of 544 bits, 3,264 registers,
   because a grant takes five cycles to reach the queue, where the estimate
   counted about four.
 - The tag pool keeps the state and age of every tag in flops, so the top
   grows with ``NUM_TAGS``. At 256 tags the pool has 1,211 registers and
-  8,264 logic cells, 18.2% of the top.
+  8,660 logic cells, 18.7% of the top.
 
 The census also shows a broader cause, of which the merge queue is a part.
-The top's registers alone, 19,403, exceed its whole estimate, and 11,104 of
+The top's registers alone, 19,405, exceed its whole estimate, and 11,104 of
 them hold 512-bit beats. The top's registers on the latency path (registers
 1 to 5 and 13 to 15, see Throughput and latency) are each 512 or 544 bits
 wide, and registers 5 and 13 stand once per slice, which makes 7,328. The
@@ -878,13 +878,18 @@ freeze on.
 Cells at the release
 ~~~~~~~~~~~~~~~~~~~~
 
-The frozen RTL synthesizes to 52,102 cells at the top and 19,147 in the
-slice, and the routed databases hold 92,472 and 27,653 cells (release build
-of 0631a05, run record "Release: RTL freeze and make signoff from a clean
-checkout", section Whole run of 0631a05). ``make cell-census`` reads the
-synthesized netlists and routed databases of a build as they stand and
+The RTL of 1c4c3ba synthesizes to 52,718 cells at the top and 19,147 in the
+slice, and the routed databases hold 93,880 and 27,653 cells (release build
+of 1c4c3ba, ``make signoff`` from a clean clone). ``make cell-census`` reads
+the synthesized netlists and routed databases of a build as they stand and
 writes the tables below to ``build/crb_top/census``. The figures here come
-from its run on the release build.
+from its run on that build.
+
+The slice's netlist and its tables are the same as in the release build of
+0631a05 (run record "Release: RTL freeze and make signoff from a clean
+checkout"). The top has 616 more synthesized cells than in that build. The
+post rate's counter adds two registers to the splitter, and most of the
+other cells are in the tag pool (396) and the merge (249).
 
 Synthesis writes a flat netlist. Registers, clock gates and memories keep
 their RTL instance paths in it, but logic cells get made-up names, so the
@@ -898,7 +903,7 @@ only its two reset registers. The specification gives only each level's
 total, so the table gives each unit's share of its level's synthesized cells
 instead of a share of the estimate.
 
-.. list-table:: Synthesized cells by unit (release build of 0631a05)
+.. list-table:: Synthesized cells by unit (release build of 1c4c3ba)
    :header-rows: 1
    :widths: 38 8 12 12 16 14
 
@@ -910,46 +915,46 @@ instead of a share of the estimate.
      - share of the level
    * - ``crb_cfg``
      - top
-     - 4,136
+     - 4,106
      - 948
-     - 504
-     - 7.9%
+     - 498
+     - 7.8%
    * - ``crb_splitter``
      - top
-     - 6,868
-     - 2,677
-     - 874
-     - 13.2%
+     - 6,846
+     - 2,679
+     - 846
+     - 13.0%
    * - ``crb_tag_pool``
      - top
-     - 9,475
+     - 9,871
      - 1,211
-     - 634
-     - 18.2%
+     - 658
+     - 18.7%
    * - ``crb_tag_table``
      - top
-     - 885
+     - 895
      - 205
-     - 159
+     - 170
      - 1.7%
    * - ``crb_cpl_steer``
      - top
-     - 5,491
+     - 5,508
      - 4,446
-     - 766
-     - 10.5%
+     - 781
+     - 10.4%
    * - ``crb_merge``
      - top
-     - 11,993
+     - 12,242
      - 6,646
-     - 97
-     - 23.0%
+     - 600
+     - 23.2%
    * - ``crb_ring_writer``
      - top
-     - 12,271
+     - 12,301
      - 3,252
-     - 1,708
-     - 23.6%
+     - 1,768
+     - 23.3%
    * - ``crb_reset_pipe``
      - top
      - 19
@@ -964,9 +969,9 @@ instead of a share of the estimate.
      - under 0.1%
    * - logic shared by two or more units
      - top
-     - 911
+     - 877
      - 0
-     - 326
+     - 302
      - 1.7%
    * - constant port drivers (``scan_out``, fixed ``rq_rd_hdr`` bits)
      - top
@@ -976,9 +981,9 @@ instead of a share of the estimate.
      - 0.1%
    * - total
      - top
-     - 52,102
-     - 19,403
-     - 5,073
+     - 52,718
+     - 19,405
+     - 5,628
      - 100%
    * - ``slc_write``
      - slice
@@ -1032,11 +1037,11 @@ instead of a share of the estimate.
 The routed census sorts each cell by the step that made it, which the router
 records in the instance name, and it fails on a cell that fits no kind.
 Memories, slices, taps, end caps, fill and decaps are left out of the table:
-at the top 7 memories, 4 slices, 6,299 taps and end caps and 175,552 fill and
+at the top 7 memories, 4 slices, 6,299 taps and end caps and 179,873 fill and
 decap cells, and in the slice 10 memories, 3,346 taps and end caps and 33,321
 fill and decap cells.
 
-.. list-table:: Placed cells by kind, routed databases (release build of 0631a05)
+.. list-table:: Placed cells by kind, routed databases (release build of 1c4c3ba)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -1046,18 +1051,18 @@ fill and decap cells.
      - ``crb_slice``
      - share
    * - logic from synthesis
-     - 30,648
-     - 33.1%
+     - 32,251
+     - 34.4%
      - 12,725
      - 46.0%
    * - logic rebuilt by timing repair
-     - 2,000
-     - 2.2%
+     - 1,193
+     - 1.3%
      - 40
      - 0.1%
    * - registers (scan flops)
-     - 19,403
-     - 21.0%
+     - 19,405
+     - 20.7%
      - 6,300
      - 22.8%
    * - clock gates
@@ -1066,22 +1071,22 @@ fill and decap cells.
      - 7
      - under 0.1%
    * - clock tree buffers
-     - 1,240
-     - 1.3%
+     - 1,793
+     - 1.9%
      - 347
      - 1.3%
    * - hold delay cells and buffers
-     - 22,474
-     - 24.3%
+     - 23,121
+     - 24.6%
      - 4,983
      - 18.0%
    * - repair buffers (setup, slew, wire length)
-     - 14,047
-     - 15.2%
+     - 13,470
+     - 14.3%
      - 1,688
      - 6.1%
    * - port buffers
-     - 2,162
+     - 2,149
      - 2.3%
      - 985
      - 3.6%
@@ -1096,22 +1101,26 @@ fill and decap cells.
      - 578
      - 2.1%
    * - placed cells
-     - 92,472
+     - 93,880
      - 100%
      - 27,653
      - 100%
    * - cell area of these (um2)
-     - 13,642.3
+     - 13,754.6
      -
      - 4,146.0
      -
 
-The logic changes little in layout. The top's 32,648 logic cells match the
-32,650 of its netlist, of which timing repair rebuilt 2,000. The layout adds
-about 40,400 cells to the top, mostly hold delay cells (22,474) and repair
-buffers (14,047). Of the repair buffers, 6,029 at the top and 501 in the
-slice are delay cells, and so are 771 of the slice's 985 port buffers.
-Registers take 51.8% of the top's placed cell area.
+The logic changes little in layout. The top's netlist has 33,264 logic
+cells, of which 32,251 keep their names from synthesis in the routed top.
+Timing repair rebuilt the other 1,013 into 1,193 cells, so the layout holds
+180 logic cells more. The layout adds about 41,200 cells to the top, mostly
+hold delay cells (23,121) and repair buffers (13,470). Of the repair
+buffers, 5,515 at the top and 501 in the slice are delay cells, and so are
+771 of the slice's 985 port buffers. The top's clock tree has 553 buffers
+and inverters more than in the release build of 0631a05, whose layout still
+allowed the DC clock gates. Registers take 51.4% of the top's placed cell
+area.
 
 No cell of either netlist lacks a path to an output port, a memory or a
 slice. The census finds one group of cells that serves no function: 146
@@ -1122,8 +1131,9 @@ zero fields of the completion entry), 48 bits of
 the splitter's ``current_read`` (six in each of its four read generators)
 and one bit of the slice's ``u_release.al_low``. Synthesis keeps them because
 it keeps every register of the RTL, and the layout puts a tie cell before
-each of the top's, so they cost 292 of the top's placed cells. They stay, as
-the RTL is frozen.
+each of the top's, so they cost 292 of the top's placed cells. The same
+registers load a constant in the release build of 0631a05. They stay, as the
+RTL is frozen apart from the post rate.
 
 Risks
 -----
@@ -1138,8 +1148,8 @@ Risks
 - With 256 tags, 64-byte reads run at 39.59 bytes a cycle on ``cpl_`` at the
   workload's round trip (``tags`` run). At 64-byte reads the two tag table
   banks also run at full port load.
-- The frozen top synthesizes to 52,102 cells, 1,898 under the size check's
-  bound of 54,000, so its RTL has little room to grow.
+- The top synthesizes to 52,718 cells at 1c4c3ba, 1,282 under the size
+  check's bound of 54,000, so its RTL has little room to grow.
 - The slice's routed cells fill about 60% of its core against the 54% of
   the frozen netlist, mostly through hold delay cells, so the outline has
   little room for later growth. A larger slice would widen the slices to
