@@ -246,9 +246,11 @@ is synchronous, so it never enters the scan path.
 
 In the routed slice the 6,300 flops form 12 chains of 394 and 4 of 393, and
 the four chains of 393 invert (run record "Own checks: scan shift, flat
-timing and clock skew"). The same record shows that the top's stitching does
-not follow this plan yet. Its 16 chains hold only the top's own flops and
-none of the slices', so the scan shift check fails at the top.
+timing and clock skew"). At the top each of the 16 chains starts in the west
+region, runs through ``u_slice0`` to ``u_slice3`` with a lockup latch at
+each boundary, and ends in the west region again. The scan shift check
+passes through all 16 (run record "Release: RTL freeze and make signoff from
+a clean checkout").
 
 Interfaces and budgets
 ----------------------
@@ -863,8 +865,8 @@ merge queue adds 3,264 and the posted write register 512.
 
 At 512 tags the top fails its limit even after the rework, by about 4,100
 cells. 384 and 256 tags both fit, and 256 gives the total nearest the
-planned 106,000 within the range of 256 to 768 that the specification
-accepts, so ``NUM_TAGS`` is 256 (commit ef9af82). At the default 512-byte
+planned 106,000 within the requirements' range of 256 to 768, of which the
+two 256x34 banks hold 512 at most, so ``NUM_TAGS`` is 256 (commit ef9af82). At the default 512-byte
 reads the 256 tags cover 128 KB in flight, four times the 32 KB of reorder
 storage, so they never bind. At 64-byte reads they cover 16 KB, which keeps
 the full rate only while the round trip stays under about 250 cycles instead
