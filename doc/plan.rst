@@ -227,7 +227,8 @@ and the four slices leave reset on the same edge.
 
 The ready outputs therefore rise 6 cycles after edge 0, within the 8 that the
 specification allows. The ``reset`` bench run fails if they rise apart or
-after 8 cycles, but no run record shows its result yet. The four-state reset
+after 8 cycles, and it passes in every sign-off run since the first (run
+record "Top: first full sign-off and own checks"). The four-state reset
 check (``tests/reset_x``) found ``rel_sop``, ``rel_eop`` and ``rel_err``
 without a reset, and commit ef9af82 resets them. The internal reset is ORed into the enable of every
 clock gate, because a gated flop would otherwise miss a synchronous reset.
