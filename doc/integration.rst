@@ -8,14 +8,15 @@ partition ``crb_slice`` inside. It runs on ``core_clk`` alone at 1.0 GHz. The
 outline was fixed at RTL freeze (see the Cymophane-CRB plan, section
 Floorplan).
 
-Both levels pass the sign-off command on the layout of the release run (run
-record "Release: RTL freeze and make signoff from a clean checkout", commit
-0631a05), and flat timing across both levels meets in both modes at SS and
-FF. The register files and the top's memories have typical timing views only,
-so timing and power figures that rest on them are estimates. Figures marked
-"release run" come from that record, and figures marked "hand-off run" from
-the run record "Hand-off views from a clean clone" (commit 3935f3b), which
-read the views of the same layout back.
+Both levels pass the sign-off command on the layout of release 1.0 (run
+record "Closure: throughput at every seed, the post rate, and release 1.0",
+release run of commit 1c4c3ba), and flat timing across both levels meets in
+both modes at SS and FF. The register files and the top's memories have
+typical timing views only, so timing and power figures that rest on them are
+estimates. Figures marked "release run" come from that run, and figures
+marked "hand-off run" from the same record's hand-off run (commit 1cc7714,
+whose layout inputs equal 1c4c3ba's), which read the views of that layout
+back.
 
 Top ports
 ---------
@@ -86,7 +87,7 @@ they cover only 16 KB, and the block keeps 64 bytes per cycle only while the
 round trip stays under about 250 cycles. At the workload's round trip (reads
 answered 368 to 431 cycles after their post) the ``tags`` run measures 39.59
 bytes per cycle on ``cpl_`` and 39.28 on ``rel_`` at 64-byte reads (seed 1,
-bench of 1a9c272), with about 247 of the 256 tags in flight.
+release run), with about 247 of the 256 tags in flight.
 
 The tag quarantine rests on one rule for the system: every completion must
 arrive within ``5P`` cycles of its read's header, where
@@ -203,28 +204,28 @@ by 5% early and late.
      - FF
    * - insertion from ``core_clk`` to the registers and memories, min to max
        (ps)
-     - 534.4 to 598.6
-     - 292.1 to 340.6
+     - 600.0 to 670.5
+     - 322.6 to 379.6
    * - mean insertion (ps)
-     - 564.3
-     - 315.1
+     - 637.9
+     - 348.3
    * - skew across both levels (ps), limit 100
-     - 64.1
-     - 48.5
+     - 70.5
+     - 57.0
    * - insertion at the slice clock pins (ps)
-     - 290.7 to 318.4
-     - 167.4 to 190.0
+     - 372.6 to 397.1
+     - 203.0 to 227.4
    * - insertion inside a slice, pin to registers (ps)
-     - 244.8 to 273.4
-     - 124.7 to 152.2
+     - 249.8 to 273.4
+     - 126.3 to 152.3
    * - ``core_clk`` pin capacitance in the top's timing view (fF)
-     - 2.20 to 2.51
-     - 2.42 to 2.73
+     - 2.63 to 2.93
+     - 2.84 to 3.15
 
 The port budgets count from the mean insertion, so at the pins the top's
-timing view shows a clock-to-output of 618 to 815 ps at SS and 341 to 450 ps
-at FF, and a hold requirement at the inputs of up to 449 ps at SS and 249 ps
-at FF. The view's minimum period is 984.6 ps at SS (hand-off run).
+timing view shows a clock-to-output of 690 to 883 ps at SS and 374 to 482 ps
+at FF, and a hold requirement at the inputs of up to 504 ps at SS and 274 ps
+at FF. The view's minimum period is 967.2 ps at SS (hand-off run).
 
 Reset
 -----
@@ -282,12 +283,12 @@ shift.
 In the routed slice the 6,300 scan flops form 12 chains of 394 and 4 of 393.
 The four chains of 393 (0, 4, 8 and 12) invert the data between the slice's
 ``scan_in`` and ``scan_out``, and the others do not. At the top each chain holds 2,784 to
-2,790 flops: about 121 in the west region, 393 or 394 in each slice, and
-about 1,091 on the way back, with a lockup latch at each of its five segment
+2,790 flops: 132 or 133 in the west region, 393 or 394 in each slice, and
+1,080 or 1,081 on the way back, with a lockup latch at each of its five segment
 boundaries (release run).
 
 Shift is timed by the ``shift`` SDC at 10 ns. Flat timing gives a setup slack
-of 4,477.9 ps at SS and a hold slack of 11.1 ps at FF in ``shift`` (hand-off
+of 4,486.1 ps at SS and a hold slack of 9.6 ps at FF in ``shift`` (hand-off
 run). The timing views are written in ``func``, where ``scan_en`` is held at 0,
 so ``scan_en`` has no check in them and scan paths must be timed with the
 netlist, the SPEF and the ``shift`` SDC.
@@ -313,20 +314,21 @@ at the top, since the two drops add.
    * - figure
      - value
    * - block power on the sustained workload
-     - 390.4 mW, 352 mW of it in the memories at the specification's analysis
-       powers
+     - 393.5 mW, 322.6 mW of it in the memories and register files of both
+       levels, with the specification's analysis powers added to their
+       Liberty power
    * - drop inside a slice, VDD / VSS (limit 0.5%)
      - 0.31% / 0.29%
    * - drop at the top, VDD / VSS (limit 2.5%)
-     - 2.40% / 2.33%
+     - 2.41% / 2.32%
 
 The power rests on the memories' typical views and is an estimate.
 
 Layers
 ------
 
-- The slices route on M1 to M6, and their supply pins are their M6 straps.
-- The top routes on M1 to M7, with its south pins on M5 and M7 and its west
+- The slices route on M2 to M6, and their supply pins are their M6 straps.
+- The top routes on M2 to M7, with its south pins on M5 and M7 and its west
   pins on M4.
 - M8 and M9 carry power only, and the block's supply pins are its M9
   straps.
@@ -337,12 +339,13 @@ Known limits
 - ``NUM_TAGS`` is 256 (see Read tags and completion times), which keeps
   64-byte reads below full rate whenever the round trip exceeds about 250
   cycles: 39.59 bytes per cycle on ``cpl_`` at the workload's round trip
-  (``tags`` run, seed 1, bench of 1a9c272).
-- The block posts reads at two lines a cycle at most, so that a cold start
-  does not leave lines queued for ``rel_`` (see the interface specification,
-  section Throughput and latency). With it the sustained workload reaches
-  64.0000 bytes per cycle on ``cpl_`` and ``rel_`` at seeds 1 to 15, with no
-  cycle lost on ``cpl_`` (RTL of a692718).
+  (``tags`` run, seed 1, release run).
+- The block posts reads at two lines a cycle at most on average, so that a
+  cold start does not leave lines queued for ``rel_`` (see the interface
+  specification, section Throughput and latency). With it the sustained
+  workload reaches 64.0000 bytes per cycle on ``cpl_`` and ``rel_`` at seeds
+  1 to 15, with no cycle lost on ``cpl_`` (RTL of a692718, which release 1.0
+  carries unchanged). The release run gives the same at seeds 1 to 5.
 - At full link load the block needs the traffic spread over the four slices,
   since one slice holds 128 of the 512 reorder lines.
 - Descriptors of 64 bytes run at about half rate, since the ring writer takes
@@ -394,8 +397,11 @@ The source constraints pick the register at the mean clock arrival with
 procedures of the sign-off command, which an integrator does not have. We
 therefore write each mode's SDC in the timer on the routed level, with
 ``scan_en`` held by case analysis and every reference pin resolved. Timing a
-level with the written SDC gives the same worst slacks as with the source
-constraints, in both modes and at both levels (hand-off run).
+level with the written SDC gave the same worst slacks as with the source
+constraints, in both modes and at both levels, on the layout before release
+1.0 (run record "Hand-off views from a clean clone", commit 3935f3b). The SDC
+is written the same way since, but the comparison was not repeated on the
+release layout.
 
 The kit has one set of extraction rules, so one SPEF serves SS, TT and FF.
 A view written with several corners loaded takes the slow corner's figures,
