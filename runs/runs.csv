@@ -50,3 +50,7 @@ run,block,stage,setup_worst_slack_ps,setup_tns_ps,hold_worst_slack_ps,overflow,d
 10_release,crb_top,signoff,12.9,0.0,12.6,237,0,13642.3,run B on the same build with the two rows removed and the bench of a8b9f8a: SIGNOFF PASS; 29 checks pass
 10_release,crb_top,signoff,12.9,0.0,12.6,237,0,13642.3,make signoff from a clean clone of 0631a05: SIGNOFF PASS at both levels; 14 of 14 steps pass; stages identical to the release run
 11_handoff,crb_top,handoff,15.4,0.0,11.1,237,0,13825.9,make handoff and check-handoff from a clean clone of 3935f3b on the layout of 0631a05; flat figures; every read-back passes
+12_closure,crb_top,6_final,-16.5,-16.5,10.1,not recorded,0,13865.9,paced splitter (96dbc6c); flow's final report; gate of u_line_gate sized to ICGx8DC; run stopped before sign-off
+12_closure,crb_top,6_final,32.8,0.0,9.6,223,0,13938.2,clock gates kept off the DC variants (1c4c3ba); flow's final report
+12_closure,crb_slice,signoff,64.4,0.0,18.4,25,0,4146.0,release 1.0: make signoff from a clean clone of 1c4c3ba; SIGNOFF PASS; 28 checks; layout identical to 0631a05
+12_closure,crb_top,signoff,35.4,0.0,13.5,223,0,13754.6,release 1.0: make signoff from a clean clone of 1c4c3ba; SIGNOFF PASS; 29 checks; 14 of 14 steps; skew 73.1 ps; IR 2.41%
