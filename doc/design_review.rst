@@ -19,18 +19,14 @@ protocol models in ``model/`` and the layout runs, whose records are in
 Run status
 ----------
 
-The release run rebuilt both levels from a clean clone of 8b9d0b5, and a
-whole ``make signoff`` from a clean clone of 0631a05 rebuilt the same layout
-and gave SIGNOFF PASS at both levels, with every own check passing (run
-record "Release: RTL freeze and make signoff from a clean checkout"). In
-both, all twelve runs of the top's testbench pass on the RTL and on both
-netlists from random starts.
-
-The paced posts of the read scheduler (a692718, case SP-10) and the clock
-gate sizes of the top's layout (1c4c3ba) came after that run, and no run
-record shows a sign-off run that includes them yet. On 1c4c3ba every unit
-bench passes except the tag pool's, which is a listed miss (testbench notes,
-section Unit testbenches).
+Release 1.0 (commit 1c4c3ba) holds the paced posts of the read scheduler
+(a692718, case SP-10) and the clock gate sizes of the top's layout. Its
+``make signoff`` from a clean clone rebuilt both levels and gave SIGNOFF PASS
+at both, with every own check passing (run record "Closure: throughput at
+every seed, the post rate, and release 1.0"). All twelve runs of the top's
+testbench pass there on the RTL and on both netlists from random starts.
+Every unit bench passes except the tag pool's, which is a listed miss
+(testbench notes, section Unit testbenches).
 
 First and second review of the plan
 -----------------------------------

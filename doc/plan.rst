@@ -1142,7 +1142,9 @@ Risks
 -----
 
 - The grant loop spans about 288 um of the slice row in one cycle. The top's
-  routed timing covers it, with the top's setup slack at a few tens of ps.
+  routed timing covers it. The top's setup slack is +35.4 ps in release 1.0,
+  on the path from the tag table's read data to a clock gate's enable, which
+  needs the gates kept off the DC variants.
 - The sustained workload runs at full link load with the 512 lines in use
   all the time, so the rate rests on the pacing of posts at start-up (see
   Start-up queue and the post rate). A cold start at the header rate lost 0
@@ -1161,5 +1163,5 @@ Risks
   in the cycle of its fold.
 - The top's IR share depends on the chip's bump pitch, which the integration
   notes state as an assumption. The top's sign-off IR reads 2.41% against
-  its 2.5% share (run record "Top: first full sign-off and own checks"), so little margin
-  is left.
+  its 2.5% share in release 1.0 (run record "Closure: throughput at every
+  seed, the post rate, and release 1.0"), so little margin is left.
