@@ -137,9 +137,10 @@ RTL change made that layout obsolete, and are not counted.
 Hand-off run
 ------------
 
-``make handoff`` and ``make check-handoff`` ran in a fresh clone of 1cc7714, whose layout inputs equal 1c4c3ba's,
-on a copy of a build of that layout, so no layout stage ran again. The folder holds 29 files and its manifest names
-1cc7714 with a clean tree. Every read-back passed.
+``make handoff`` and ``make check-handoff`` ran in the release run's clone of 1c4c3ba once ``make signoff`` had
+ended, on its build, so no layout stage ran again. The folder holds 29 files, and its manifest names 1c4c3ba with a
+clean tree. Every read-back passed. An earlier run in a fresh clone of 1cc7714, on a copy of a build of the same
+layout, gave the same figures.
 
 .. code-block:: text
 
