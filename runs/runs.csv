@@ -54,3 +54,4 @@ run,block,stage,setup_worst_slack_ps,setup_tns_ps,hold_worst_slack_ps,overflow,d
 12_closure,crb_top,6_final,32.8,0.0,9.6,223,0,13938.2,clock gates kept off the DC variants (1c4c3ba); flow's final report
 12_closure,crb_slice,signoff,64.4,0.0,18.4,25,0,4146.0,release 1.0: make signoff from a clean clone of 1c4c3ba; SIGNOFF PASS; 28 checks; layout identical to 0631a05
 12_closure,crb_top,signoff,35.4,0.0,13.5,223,0,13754.6,release 1.0: make signoff from a clean clone of 1c4c3ba; SIGNOFF PASS; 29 checks; 14 of 14 steps; skew 73.1 ps; IR 2.41%
+12_closure,crb_top,handoff,26.5,0.0,9.6,223,0,13754.6,make handoff and check-handoff in the release clone of 1c4c3ba; flat figures; every read-back passes
