@@ -7,7 +7,9 @@ SYNTH_RUN     = $(SYNTH) tools/synth.tcl
 # Runs repeat exactly only at a fixed thread count.
 PNR         = laypnr
 PNR_THREADS = 8
-PNR_RUN     = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
+# Options of the router's own, which the layout scripts take from this file when it is named.
+PNR_HOOKS   = tools/layout_hooks.tcl
+PNR_RUN     = LAYOUT_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(PNR_THREADS) -no_splash -exit
 
 # PICTURES
 # The layout tool draws no pictures, so OpenROAD itself makes them.
