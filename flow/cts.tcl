@@ -1,20 +1,26 @@
 source flow/common.tcl
+source flow/scan_order.tcl
 load_stage 3_place
 set_dont_use $layout_dont_use
-unset_dont_use $hold_cells
 
 # CLOCK TREE
 # The register files stay on the tree: the builder balances their clock pins with the flops' (see the run records).
 source flow/$block/clock.tcl
 
 # TIMING REPAIR
+# Hold is repaired once, at global route, after the last setup repair. Repaired here as well, the top took 10,836
+# hold cells here and 10,768 more at global route, where setup repair had sized 5,013 cells again.
 # Port budgets count from the tree's mean arrival, so the constraints are read again now that it stands.
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# SCAN ORDER
+order_chains_by_clock
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 

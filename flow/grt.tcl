@@ -1,7 +1,6 @@
 source flow/common.tcl
 load_stage 4_cts
 set_dont_use $layout_dont_use
-unset_dont_use $hold_cells
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
@@ -18,7 +17,18 @@ global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt
 # TIMING REPAIR
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# HOLD REPAIR
+# The delay cells serve hold repair alone. Left to setup and slew repair, they were taken as small buffers on side
+# branches, 5,500 of them at the top.
+write_db $build_dir/5_1_grt_before_hold.odb
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

@@ -1,5 +1,6 @@
 source flow/common.tcl
 load_stage 5_1_grt
+set_dont_use $layout_dont_use
 
 # LAST EDITS
 source flow/$block/eco.tcl
