@@ -43,6 +43,11 @@ step "top scan shift" make check-scan-top
 step "flat timing" make check-flat-timing
 step "clock skew" make check-skew
 
+# CELL CENSUS
+# Cells by unit and kind, the hold census of both levels, and the targets of the cell recovery.
+step "cell census" make cell-census
+step "census targets" make census-targets
+
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done

@@ -162,25 +162,47 @@ check-handoff-gds:
 check-handoff: check-handoff-lef check-handoff-liberty check-handoff-gds
 
 # CELL CENSUS
-# Cells by unit in each level's synthesized netlist and by kind in its routed database. The census reads a build as
-# it stands and rebuilds nothing: CENSUS_FROM names the build folder, CENSUS_DIR takes the tables.
-CENSUS_FROM ?= build
-CENSUS_DIR  ?= $(TOP_BUILD)/census
+# Cells by unit in each level's synthesized netlist and by kind in its routed database, and the endpoints that hold
+# repair found with the delay cells that each class holds. The census reads a build as it stands and rebuilds
+# nothing: CENSUS_FROM names the build folder, CENSUS_DIR takes the tables. A build of release 1.0, whose clock tree
+# stage repaired hold too, is read with CENSUS_BEFORE=4_cts CENSUS_PARASITICS=placement CENSUS_STRIP=1.
+CENSUS_FROM        ?= build
+CENSUS_DIR         ?= $(TOP_BUILD)/census
+CENSUS_BEFORE      ?= 5_1_grt_before_hold
+CENSUS_PARASITICS  ?= global_routing
+CENSUS_STRIP       ?= 0
+CENSUS_HOLD_MARGIN ?= 20
 
-# $(call census,SCRIPT,LEVEL,INPUT)
+# $(call census,SCRIPT,LEVEL,INPUT,LOG)
 define census
 	CENSUS_LEVEL=$(2) $(3) CENSUS_DIR=$(CENSUS_DIR) SLICE_VIEWS=$(abspath $(CENSUS_FROM)/$(SLICE)/views) \
-	    $(PNR_RUN) -log $(CENSUS_DIR)/$(1)_$(2).log scripts/census/$(1).tcl > /dev/null 2>&1 || { tail -3 $(CENSUS_DIR)/$(1)_$(2).log; exit 1; }
-	@tail -1 $(CENSUS_DIR)/$(1)_$(2).log
+	    $(PNR_RUN) -log $(CENSUS_DIR)/$(4).log scripts/census/$(1).tcl > /dev/null 2>&1 || { tail -3 $(CENSUS_DIR)/$(4).log; exit 1; }
+	@tail -1 $(CENSUS_DIR)/$(4).log
 endef
 
-.PHONY: cell-census
+# $(call hold_census,LEVEL)
+define hold_census
+	$(call census,hold,$(1),BLOCK=$(1) BUILD_DIR=$(CENSUS_FROM)/$(1) CENSUS_PASS=before \
+	    CENSUS_BEFORE=$(CENSUS_FROM)/$(1)/$(CENSUS_BEFORE).odb CENSUS_PARASITICS=$(CENSUS_PARASITICS) \
+	    CENSUS_STRIP=$(CENSUS_STRIP) CENSUS_MARGIN=$(CENSUS_HOLD_MARGIN),hold_before_$(1))
+	$(call census,hold,$(1),BLOCK=$(1) BUILD_DIR=$(CENSUS_FROM)/$(1) CENSUS_PASS=routed \
+	    CENSUS_BEFORE=$(CENSUS_FROM)/$(1)/$(CENSUS_BEFORE).odb CENSUS_PARASITICS=$(CENSUS_PARASITICS) \
+	    CENSUS_STRIP=$(CENSUS_STRIP) CENSUS_MARGIN=$(CENSUS_HOLD_MARGIN) CENSUS_ROUTED=$(CENSUS_FROM)/$(1)/6_final.odb,hold_routed_$(1))
+endef
+
+.PHONY: cell-census census-targets
 cell-census:
 	mkdir -p $(CENSUS_DIR)
-	$(call census,units,$(TOP),CENSUS_NETLIST=$(CENSUS_FROM)/$(TOP)/synth.v)
-	$(call census,units,$(SLICE),CENSUS_NETLIST=$(CENSUS_FROM)/$(SLICE)/synth.v)
-	$(call census,kinds,$(TOP),CENSUS_DB=$(CENSUS_FROM)/$(TOP)/6_final.odb)
-	$(call census,kinds,$(SLICE),CENSUS_DB=$(CENSUS_FROM)/$(SLICE)/6_final.odb)
+	$(call census,units,$(TOP),CENSUS_NETLIST=$(CENSUS_FROM)/$(TOP)/synth.v,units_$(TOP))
+	$(call census,units,$(SLICE),CENSUS_NETLIST=$(CENSUS_FROM)/$(SLICE)/synth.v,units_$(SLICE))
+	$(call census,kinds,$(TOP),CENSUS_DB=$(CENSUS_FROM)/$(TOP)/6_final.odb,kinds_$(TOP))
+	$(call census,kinds,$(SLICE),CENSUS_DB=$(CENSUS_FROM)/$(SLICE)/6_final.odb,kinds_$(SLICE))
+	$(call hold_census,$(TOP))
+	$(call hold_census,$(SLICE))
+
+# The targets of the cell recovery against the census and the top's sign-off run.
+census-targets:
+	$(call own_check,census_targets,python3 scripts/census/targets.py scripts/census/targets.csv $(CENSUS_DIR) build/signoff)
 
 early-top: $(TOP_BUILD)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/3_place.def

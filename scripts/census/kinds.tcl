@@ -79,6 +79,7 @@ run_census {
 
     # CLASSIFY
     set counts {}
+    set delay_cells 0
     set areas {}
     set masters {}
     set strays {}
@@ -92,6 +93,9 @@ run_census {
         dict incr counts $kind
         dict set areas $kind [expr {[value $areas $kind 0.0] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         dict incr masters "$kind [regsub {_ASAP7_75t_} [$master getName] { }]"
+        if {$kind eq "hold" || ($kind in $counted && [string match HB* [$master getName]])} {
+            incr delay_cells
+        }
     }
     if {[llength $strays] > 0} {
         error "[llength $strays] cells fall in no kind, such as [join [lrange $strays 0 4] {, }]"
@@ -117,6 +121,7 @@ run_census {
             [expr {100.0 * $count / $total}] [value $areas $kind 0.0]]
     }
     puts $channel [format "%-38s %8d %6.1f%% %10.1f" "placed cells" $total 100.0 $total_area]
+    puts $channel [format "%-38s %8d" "delay cells (hold cells, other HB)" $delay_cells]
     puts $channel ""
     puts $channel "not counted"
     foreach kind [dict keys $titles] {
@@ -129,5 +134,5 @@ run_census {
         puts $channel [format "%8d %s" [dict get $masters $key] $key]
     }
     close $channel
-    puts "census: $level $total placed cells in [llength $counted] kinds"
+    puts "census: $level $total placed cells in [llength $counted] kinds, $delay_cells delay cells"
 }
