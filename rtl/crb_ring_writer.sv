@@ -397,14 +397,18 @@ module crb_ring_writer (
   end
 
   // Entry word and phase
+  function automatic logic [127:0] entry_word_of(logic entry_phase, logic [15:0] entry_index, entry_t fields);
+    return {entry_phase, 47'b0, entry_index, 27'b0, fields.length,
+            fields.status[1], fields.status[0], fields.ring, fields.cookie};
+  endfunction
+
   logic         phase;
   logic [127:0] entry_word;
   logic [15:0]  next_index;
 
   assign phase      = ring_phase[s1_ring];
   assign next_index = s1_index + 16'd1;
-  assign entry_word = {phase, 47'b0, s1_index, 27'b0, s1_fields.length,
-                       s1_fields.status[1], s1_fields.status[0], s1_fields.ring, s1_fields.cookie};
+  assign entry_word = entry_word_of(phase, s1_index, s1_fields);
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 64; r++) begin
@@ -425,6 +429,9 @@ module crb_ring_writer (
 
   // STAGE 2: MERGE WRITE OR POSTED WRITE
   logic         s2_entry;
+  logic         s2_phase;
+  logic [15:0]  s2_index;
+  entry_t       s2_fields;
   logic [127:0] s2_entry_word;
   logic [5:0]   s2_ring;
   logic [1:0]   s2_slot;
@@ -455,13 +462,17 @@ module crb_ring_writer (
     s2_send       <= s1_send;
     s2_merge_lo   <= s1_merge_lo;
     s2_entry      <= s1_entry;
-    s2_entry_word <= entry_word;
+    s2_phase      <= phase;
+    s2_index      <= s1_index;
+    s2_fields     <= s1_fields;
     s2_ring       <= s1_ring;
     s2_slot       <= s1_index[1:0];
     s2_first_slot <= s1_first_slot;
     s2_count      <= s1_count;
     s2_address    <= line_address;
   end
+
+  assign s2_entry_word = entry_word_of(s2_phase, s2_index, s2_fields);
 
   // COMBINING MEMORIES
   // Slots 0 and 1 of each ring's line are in the low memory, slots 2 and 3 in the high one.
@@ -541,10 +552,8 @@ module crb_ring_writer (
   logic         out_load;
   logic         out_clk;
   logic [511:0] line_data;
-  logic [127:0] header;
   logic [127:0] slot_word [4];
   logic         four_dw;
-  logic [9:0]   length_dw;
 
   assign out_load = s2_valid & s2_send & ~rq_wr_valid;
 
@@ -562,12 +571,7 @@ module crb_ring_writer (
         line_data[128*j +: 128] = slot_word[j];
       end
     end
-    four_dw   = s2_address[63:32] != 32'b0;
-    length_dw = {5'b0, s2_count, 2'b0};
-    header[31:0]   = {3'b010 | {2'b0, four_dw}, 5'b00000, 14'b0, length_dw};
-    header[63:32]  = {requester_id, 8'h00, 4'hF, 4'hF};
-    header[95:64]  = four_dw ? s2_address[63:32] : {s2_address[31:4], 4'b0};
-    header[127:96] = four_dw ? {s2_address[31:4], 4'b0} : 32'b0;
+    four_dw = s2_address[63:32] != 32'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -588,16 +592,27 @@ module crb_ring_writer (
   );
 
   // The write register holds its bits inverted, so that its QN outputs
-  // drive the pins directly.
-  logic [127:0] out_header_n;
+  // drive the pins directly. Only the header's variable fields are registered.
+  logic         out_four_dw_n;
+  logic [2:0]   out_count_n;
+  logic [15:0]  out_requester_n;
+  logic [31:0]  out_dw2_n;
+  logic [31:4]  out_dw3_n;
   logic [511:0] out_data_n;
 
   always_ff @(posedge out_clk) begin
-    out_header_n <= ~header;
-    out_data_n   <= ~line_data;
+    out_four_dw_n   <= ~four_dw;
+    out_count_n     <= ~s2_count;
+    out_requester_n <= ~requester_id;
+    out_dw2_n       <= ~(four_dw ? s2_address[63:32] : {s2_address[31:4], 4'b0});
+    out_dw3_n       <= ~(four_dw ? s2_address[31:4] : 28'b0);
+    out_data_n      <= ~line_data;
   end
 
-  assign rq_wr_hdr  = ~out_header_n;
+  // Write header, DW3 down to DW0
+  assign rq_wr_hdr  = {~out_dw3_n, 4'b0, ~out_dw2_n,
+                       ~out_requester_n, 8'h00, 4'hF, 4'hF,
+                       2'b01, ~out_four_dw_n, 5'b00000, 14'b0, 5'b0, ~out_count_n, 2'b0};
   assign rq_wr_data = ~out_data_n;
 
   // CHECKS

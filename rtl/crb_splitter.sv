@@ -248,7 +248,7 @@ module crb_splitter (
     logic [51:0] page;
     logic [12:0] start;                            // position of the read's first byte
     logic [12:0] last;
-    logic [12:0] next;                             // start of the following read
+    logic [12:6] next;                             // start of the following read, line aligned
     logic [5:0]  slot;
     logic [6:0]  desc_line;                        // descriptor line of the read's first line
     logic        first;
@@ -343,7 +343,7 @@ module crb_splitter (
     // NEXT READ
     // A read ends at the descriptor's last byte or at the read-size block
     // boundary, whichever comes first.
-    assign start        = carry_on ? current[s].next : {1'b0, waiting[0].start};
+    assign start        = carry_on ? {current[s].next, 6'b0} : {1'b0, waiting[0].start};
     assign last         = carry_on ? current[s].last : waiting[0].last;
     assign same_block   = ((start ^ last) & ~block_mask) == '0;
     assign lines_to_end = last[8:6] - start[8:6];
@@ -353,7 +353,7 @@ module crb_splitter (
       following.page       = carry_on ? current[s].page : waiting[0].page;
       following.start      = start;
       following.last       = last;
-      following.next       = (start | block_mask) + 13'd1;
+      following.next       = (start[12:6] | block_mask[12:6]) + 7'd1;
       following.slot       = carry_on ? current[s].slot : waiting[0].slot;
       following.desc_line  = carry_on ? current[s].desc_line + 7'(current[s].lines_less) + 7'd1 : 7'd0;
       following.first      = !carry_on;

@@ -266,7 +266,7 @@ module slc_release (
 
   logic        al_beat;
   source_t     al_source;
-  logic [63:0] al_low;                // byte comes from the low line
+  logic [63:1] al_low;                // byte comes from the low line, as byte 0 always does
   logic [63:0] al_keep;
   logic        al_sop;
   logic        al_eop;
@@ -280,8 +280,10 @@ module slc_release (
     end else begin
       al_beat <= rd_beat;
     end
+    for (int i = 1; i < 64; i++) begin
+      al_low[i] <= (7'(i) + 7'(rd_offset) < 7'd64);
+    end
     for (int i = 0; i < 64; i++) begin
-      al_low[i]  <= (7'(i) + 7'(rd_offset) < 7'd64);
       al_keep[i] <= (7'(i) < rd_bytes);
     end
     al_source <= rd_source;
@@ -307,8 +309,8 @@ module slc_release (
     low_err   = (al_source == SOURCE_HELD) ? held_before_err : held_last_err;
     high_line = (al_source == SOURCE_NEXT) ? rotated : held_last;
     high_err  = (al_source == SOURCE_NEXT) ? read_err : held_last_err;
-    take_low  = al_keep & al_low & ~{64{low_err}};
-    take_high = al_keep & ~al_low & ~{64{high_err}};
+    take_low  = al_keep & {al_low, 1'b1} & ~{64{low_err}};
+    take_high = al_keep & ~{al_low, 1'b1} & ~{64{high_err}};
     for (int i = 0; i < 64; i++) begin
       merged[8*i +: 8] = (low_line[8*i +: 8] & {8{take_low[i]}}) | (high_line[8*i +: 8] & {8{take_high[i]}});
     end
