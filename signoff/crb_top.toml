@@ -75,6 +75,20 @@ names = [
 reason = "a read is at most 512 bytes, so Length[9:8] is zero, and Fmt[2:1], Type, TC, Attr, TH, TD, EP and AT are zero in every memory read header (the specification's Memory read header table)"
 
 [[allow]]
+what = "constant_output"
+names = [
+    "rq_wr_hdr[0]", "rq_wr_hdr[1]", "rq_wr_hdr[5]", "rq_wr_hdr[6]", "rq_wr_hdr[7]", "rq_wr_hdr[8]", "rq_wr_hdr[9]",
+    "rq_wr_hdr[10]", "rq_wr_hdr[11]", "rq_wr_hdr[12]", "rq_wr_hdr[13]", "rq_wr_hdr[14]", "rq_wr_hdr[15]",
+    "rq_wr_hdr[16]", "rq_wr_hdr[17]", "rq_wr_hdr[18]", "rq_wr_hdr[19]", "rq_wr_hdr[20]", "rq_wr_hdr[21]",
+    "rq_wr_hdr[22]", "rq_wr_hdr[23]", "rq_wr_hdr[24]", "rq_wr_hdr[25]", "rq_wr_hdr[26]", "rq_wr_hdr[27]",
+    "rq_wr_hdr[28]", "rq_wr_hdr[30]", "rq_wr_hdr[31]", "rq_wr_hdr[32]", "rq_wr_hdr[33]", "rq_wr_hdr[34]",
+    "rq_wr_hdr[35]", "rq_wr_hdr[36]", "rq_wr_hdr[37]", "rq_wr_hdr[38]", "rq_wr_hdr[39]", "rq_wr_hdr[40]",
+    "rq_wr_hdr[41]", "rq_wr_hdr[42]", "rq_wr_hdr[43]", "rq_wr_hdr[44]", "rq_wr_hdr[45]", "rq_wr_hdr[46]",
+    "rq_wr_hdr[47]", "rq_wr_hdr[96]", "rq_wr_hdr[97]", "rq_wr_hdr[98]", "rq_wr_hdr[99]"
+]
+reason = "a write header is a memory write with Fmt 010 or 011, Type, TC, Attr, TH, TD, EP, AT and the tag zero and both byte enables 1111, and a write of one to four entries has a Length of 4 to 16 DW, so Length[9:5] and Length[1:0] are zero, as is DW3[3:0] since entries are 16-byte aligned (the specification's Completion entries and rings section)"
+
+[[allow]]
 what = "unread_input"
 names = [
     "cpl_be",
