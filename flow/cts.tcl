@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/scan_order.tcl
+source flow/margins.tcl
 load_stage 3_place
 set_dont_use $layout_dont_use
 
@@ -14,6 +15,7 @@ source flow/$block/clock.tcl
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
+tighten_constraints
 estimate_parasitics -placement
 
 # SCAN ORDER

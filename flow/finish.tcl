@@ -16,9 +16,12 @@ write_spef $build_dir/6_final.spef
 
 # SIGN-OFF TIMING
 # The kit has one set of extraction rules. Each corner reads the SPEF for itself, since one read for all left FF hold
-# off sign-off's.
+# off sign-off's. The constraints are read again after it, as sign-off reads them, since the port budgets count from
+# the register nearest the mean clock arrival on the extracted wires.
 foreach corner $corners {
     read_spef -corner $corner $build_dir/6_final.spef
 }
+load_constraints
+set_propagated_clock [all_clocks]
 report_stage 6_final
 report_clock_skew > $build_dir/reports/6_final.skew.rpt

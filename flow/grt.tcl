@@ -1,9 +1,11 @@
 source flow/common.tcl
+source flow/margins.tcl
 load_stage 4_cts
 set_dont_use $layout_dont_use
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
+tighten_constraints
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
@@ -26,8 +28,11 @@ set hold_repair_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
 }
+# Hold repair keeps the setup margin: at the top, delay cells put at shared register inputs had taken rel_ready's
+# paths to the merge's output stage 5 ps past setup once routed.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent \
+    {*}$hold_repair_options
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
