@@ -238,7 +238,8 @@ The stages are placed along the strip so that no leg is longer than the
 In mode ``shift`` every flop is a scan flop and every clock gate takes
 ``scan_en`` on its test enable. The layout swaps the flops for their scan
 versions after the floorplan and stitches 16 chains by location after the
-first placement, in each slice and at the top. Each top chain starts in the
+first placement, in each slice and at the top, and orders each run of a chain
+by clock leaf once the tree stands (see Clock tree). Each top chain starts in the
 west region, runs through ``u_slice0`` to ``u_slice3`` and returns to the
 west region, with a lockup latch at each boundary between the top and a
 slice. The return from ``u_slice3`` passes through top scan flops in the
@@ -674,11 +675,16 @@ middle of its south edge (x of about 114, 210, 306 and 402 um at the top). The
 top's tree starts at the west pin and takes each slice clock pin as a sink
 that carries the insertion delay of the slice's timing view, so the top's
 registers are balanced to the slices' own registers rather than to their
-clock pins. SRAM clock pins are hung on the nearest leaf of the register tree
-after the tree is built, because a tree of their own would clock them well
-before the flops. Flat skew across both levels is at most 100 ps and is
-measured by our own script, since the sign-off command counts only the top's
-own registers.
+clock pins. The memories' clock pins are sinks of the same tree. Hung on the
+nearest register leaf after the build, they were clocked 80 to 130 ps after
+the registers' mean, against about 45 ps as sinks. Flat skew across both
+levels is at most 100 ps and is measured by our own script, since the
+sign-off command counts only the top's own registers.
+
+Once the tree stands, the scan chains are put in clock order. Each run of a
+chain between ports, lockup latches and slices keeps its flops, and they are
+regrouped by the leaf that clocks them, so that a shift path, which has no
+logic, mostly starts and ends on one leaf (see Delay cells and hold repair).
 
 .. list-table:: Skew budget
    :header-rows: 1
@@ -1135,8 +1141,224 @@ the splitter's ``current_read`` (six in each of its four read generators)
 and one bit of the slice's ``u_release.al_low``. Synthesis keeps them because
 it keeps every register of the RTL, and the layout puts a tie cell before
 each of the top's, so they cost 292 of the top's placed cells. The same
-registers load a constant in the release build of 0631a05. They stay, as the
-RTL is frozen apart from the post rate.
+registers load a constant in the release build of 0631a05. Release 1.1
+removes them (817ed85): the stage-2 entry word is rebuilt from its live
+fields, the write header keeps registers for its variable fields only, a
+read's next start keeps its line bits, and byte 0 of the release
+realigner's low-line mask is a constant. The top then synthesizes to 51,759
+cells with 19,259 registers and the slice to 19,147 cells with 6,299, and
+the census finds no register that loads a constant. A few registers still
+hold a constant under an enable, which the census rule does not catch, such
+as the two low bits of the splitter's ``out_dw3_n`` and the constant bits of
+its ``entry_data``. They stay in release 1.1.
+
+Delay cells and hold repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's routed layouts hold 28,636 delay cells at the top and 6,255 in
+the slice. We count as delay cells every cell of hold repair and every delay
+cell (HB) that another step placed or sized. ``make cell-census`` also times
+each level's database from before hold repair at FF and SS with no margin,
+puts every endpoint under the flow's 20 ps margin into a class, and traces
+each delay cell of the routed database forward to the first such endpoint
+that it reaches. A cell that reaches none was placed for an endpoint that met
+the margin before repair and missed it later. A build of release 1.0, whose
+clock tree stage repaired hold as well, is read from that stage's database
+with its hold cells taken out again (216 of the top's 10,884 stay, in front
+of the port buffers that repair may not touch).
+
+.. list-table:: Hold endpoints and delay cells, release build of 1c4c3ba (slack before repair, ps; skew of the worst pair, launch to capture)
+   :header-rows: 1
+   :widths: 24 8 14 14 8 11 11 10
+
+   * - class
+     - endpoints
+     - FF worst / median
+     - SS worst / median
+     - skew
+     - delay cells at the tree
+     - delay cells later
+     - other delay cells
+   * - ``crb_top``: scan shift paths and lockup latches
+     - 7,608
+     - -26.4 / 6.1
+     - -6.3 / 13.6
+     - -58.1
+     - 11,853
+     - 609
+     - 172
+   * - registers in one unit
+     - 2,012
+     - -13.0 / 7.3
+     - -3.3 / 15.0
+     - -48.6
+     - 2,961
+     - 1,877
+     - 2,274
+   * - slice output pins to registers
+     - 14
+     - 9.0 / 16.7
+     -
+     - -153.8
+     - 57
+     - 2,065
+     - 1,974
+   * - input ports (``cpl_``, ``dsc_``, ``cfg_``, ``rq_``, scan, reset)
+     - 781
+     - -55.9 / -33.1 (``cpl_``)
+     - -86.3 / -60.6
+     -
+     - 2,276
+     - 5
+     - 62
+   * - output ports (``rq_``, ``cfg_``, ``rel_``, scan)
+     - 2
+     - 18.9 / 19.8
+     -
+     -
+     - 6
+     - 1,063
+     - 380
+   * - memory inputs
+     - 188
+     - -20.4 / 8.5
+     -
+     - -33.9
+     - 264
+     - 84
+     - 173
+   * - slice input pins, clock gates, other
+     - 0
+     -
+     -
+     -
+     - 0
+     - 1
+     - 480
+   * - ``crb_slice``: scan shift paths
+     - 2,950
+     - -9.8 / 8.8
+     - 15.5 / 18.7
+     - -39.1
+     - 3,385
+     - 52
+     - 5
+   * - memory inputs
+     - 460
+     - -26.1 / -6.9
+     - 18.6 / 18.6
+     - -32.4
+     - 788
+     - 124
+     - 88
+   * - input ports (``cw_``, ``da_``, ``ce_``, scan, reset)
+     - 208
+     - -14.0 / 1.8 (``cw_``)
+     - -29.4 / -11.3
+     -
+     - 377
+     - 200
+     - 330
+   * - registers, output ports, other
+     - 34
+     - 12.1 / 15.4
+     -
+     - -24.2
+     - 45
+     - 12
+     - 849
+
+"At the tree" counts the cells that reach an endpoint under the margin before
+the tree stage's repair, "later" those that reach only endpoints that met it
+then, which the global route stage and the padding of narrow ends placed.
+"Other" counts the delay cells of setup repair (4,971 at the top, 499 in the
+slice), of slew and length repair (544 and 2) and the slice's port buffers
+sized to a delay cell (771). These were taken as the smallest buffer for a
+side branch, not for hold.
+
+The census names five causes.
+
+- Scan shift paths are three quarters of the top's endpoints and four fifths
+  of the slice's. A chain was stitched by place before the tree, so one flop
+  and the next were on different leaves, and a shift path, which has no
+  logic, kept about 6 ps at FF against the skew between two leaves.
+- Repair was repeated. At global route, setup repair sized 5,013 cells of
+  the top again and took out 172 buffers, and hold repair then found 4,474
+  endpoints and inserted 10,768 cells more. 5,704 of the top's delay cells
+  serve endpoints that met the margin at the tree stage.
+- The delay cells were open to setup and slew repair from the tree stage
+  on, which took 5,515 of them at the top as small buffers.
+- The router's hold repair also pads ends that meet the margin narrowly.
+- Input ports have a minimum delay of 0 against the register nearest the
+  mean clock arrival. The top's registers see the clock 560 to 620 ps after
+  the port at SS, since they are balanced to the slices' registers, and the
+  5% derate on the two clock paths, which share little, takes about 50 ps.
+  Each ``cpl_`` input needs three to four delay cells.
+
+The memories' 50 ps hold is met with about 350 delay cells at the top and
+900 in the slice, where the register files are clocked about 30 ps after the
+registers that feed them. Register-to-register paths in one unit see up to
+50 ps of skew at the top. Neither was changed for release 1.1.
+
+Release 1.1 changes the layout as follows. Each change has its reason in the
+script that makes it.
+
+- After the tree, each run of a scan chain between ports, lockup latches and
+  slices is regrouped by clock leaf, and the next leaf is one that the clock
+  reaches no later than the present one where one of the next six is (scan
+  order in the clock tree stage). Shift paths within one leaf rose from
+  7,037 to 12,385 of 19,259 at the top and from 2,483 to 5,146 of 6,299 in the slice.
+- Hold is repaired once, at global route, after the last setup repair, and
+  keeps the setup margin. The delay cells serve hold repair alone.
+- Ends that meet the margin get no padding (the tool option stands in
+  ``tools/``).
+- On the top's extracted routes the constraints are read again and setup and
+  hold repaired with 5 ps of hold margin. The register nearest the mean
+  arrival moves with the routed tree, and with it every port's slack: in a
+  trial run without this step sign-off found 220 to 280 input ports short of
+  hold by up to 28 ps, where the flow had read -1.8 ps.
+- Before routing, ``rel_ready`` is timed 20 ps later and the clock gates'
+  enables against 20 ps more setup uncertainty, since both lost that much
+  between global route and the extracted routes in trial runs.
+
+The flow's hold margin stays at 20 ps. Measured per endpoint on the release
+build of 1c4c3ba, the top's FF hold slack on the extracted routes fell short
+of its global-route estimate by 16.2 ps at the 0.1th percentile and by
+26.3 ps at most, the slice's by 8.1 and 16.5 ps, and sign-off read the top
+3.9 ps better than the flow's extraction (run record "Cell recovery: delay
+cells and hold repair, and release 1.1"). The 5 ps on the routes covers that
+last gap. The uncertainty, derates, modes and port budgets are unchanged.
+
+.. list-table:: Release 1.0 against release 1.1, routed databases (release builds of 1c4c3ba and e442650)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+     - target
+   * - delay cells at the top
+     - 28,636
+     - 11,210
+     - at most 14,300
+   * - placed cells at the top
+     - 93,880
+     - 76,534
+     - at most 80,000
+   * - delay cells in the slice
+     - 6,255
+     - 1,405
+     - at most 3,100
+   * - placed cells in the slice
+     - 27,653
+     - 23,787
+     - at most 24,500
+   * - hold endpoints under 20 ps before repair, top and slice
+     - 10,605 and 3,652
+     - 7,152 and 1,414
+     -
+
+The targets are those of the cell recovery, held by ``make census-targets``
+in ``make signoff``, not limits of the specification.
 
 Risks
 -----

@@ -55,3 +55,16 @@ run,block,stage,setup_worst_slack_ps,setup_tns_ps,hold_worst_slack_ps,overflow,d
 12_closure,crb_slice,signoff,64.4,0.0,18.4,25,0,4146.0,release 1.0: make signoff from a clean clone of 1c4c3ba; SIGNOFF PASS; 28 checks; layout identical to 0631a05
 12_closure,crb_top,signoff,35.4,0.0,13.5,223,0,13754.6,release 1.0: make signoff from a clean clone of 1c4c3ba; SIGNOFF PASS; 29 checks; 14 of 14 steps; skew 73.1 ps; IR 2.41%
 12_closure,crb_top,handoff,26.5,0.0,9.6,223,0,13754.6,make handoff and check-handoff in the release clone of 1c4c3ba; flat figures; every read-back passes
+13_recovery,crb_top,5_1_grt,2.9,0.0,-0.6,not recorded,not recorded,13411.6,run A: hold repaired once at global route; delay cells for hold repair alone; scan runs grouped by clock leaf; 83215 placed and 15801 delay cells
+13_recovery,crb_slice,5_1_grt,47.4,0.0,18.5,not recorded,not recorded,4040.7,run A; 24237 placed and 2133 delay cells
+13_recovery,crb_top,5_1_grt,9.9,0.0,-6.2,not recorded,not recorded,12723.6,run B: next leaf no later; no padding of ends that meet the margin; 75554 placed and 8895 delay cells
+13_recovery,crb_top,6_final,13.4,0.0,5.6,not recorded,not recorded,12723.8,run B; flow's final report
+13_recovery,crb_slice,6_final,78.4,0.0,14.7,not recorded,not recorded,4006.5,run B; 23617 placed and 1389 delay cells; sign-off timing setup +79.0 ps and hold +14.0 ps
+13_recovery,crb_top,5_1_grt,-10.8,-35.8,-1.2,not recorded,not recorded,12755.5,run B2: timing-driven placement's buffers taken out; 73048 placed; not taken
+13_recovery,crb_top,6_final,-12.1,-1241.5,-1.8,not recorded,not recorded,13031.0,run C: B on its own slice views; sign-off timing setup -3.0 ps and hold -28.1 ps at SS on 220 input ports
+13_recovery,crb_top,6_final,1.5,0.0,5.0,not recorded,not recorded,13068.4,run D: timing repaired on the extracted routes; final report reads the SPEF first; sign-off timing setup -2.6 ps and hold met
+13_recovery,crb_top,6_final,-5.1,-27.0,4.7,not recorded,not recorded,12596.1,run E: constant registers removed (817ed85)
+13_recovery,crb_top,6_final,-32.3,-3840.5,4.4,not recorded,not recorded,12888.1,run F: clock buffer before the merge output stage's gate; taken back
+13_recovery,crb_top,6_final,-5.7,-13.6,4.8,not recorded,not recorded,12594.9,run G: hold repair keeps the setup margin
+13_recovery,crb_top,6_final,-6.8,-6.8,5.2,not recorded,not recorded,12569.4,run H: rel_ready 20 ps later before routing
+13_recovery,crb_top,6_final,10.6,0.0,5.3,not recorded,not recorded,12900.5,run I (e442650): clock gate enables against 20 ps more setup uncertainty before routing; 76534 placed and 11210 delay cells; sign-off timing met
