@@ -68,3 +68,11 @@ run,block,stage,setup_worst_slack_ps,setup_tns_ps,hold_worst_slack_ps,overflow,d
 13_recovery,crb_top,6_final,-5.7,-13.6,4.8,not recorded,not recorded,12594.9,run G: hold repair keeps the setup margin
 13_recovery,crb_top,6_final,-6.8,-6.8,5.2,not recorded,not recorded,12569.4,run H: rel_ready 20 ps later before routing
 13_recovery,crb_top,6_final,10.6,0.0,5.3,not recorded,not recorded,12900.5,run I (e442650): clock gate enables against 20 ps more setup uncertainty before routing; 76534 placed and 11210 delay cells; sign-off timing met
+13_recovery,crb_slice,signoff,93.7,0.0,12.2,25,0,3917.5,make signoff from a clean clone of e442650; SIGNOFF PASS; 28 checks
+13_recovery,crb_top,signoff,11.4,0.0,5.5,135,0,12716.8,make signoff from a clean clone of e442650; SIGNOFF PASS; 29 checks; 15 of 16 steps; flat timing failed: setup -4.3 ps at SS (rel_ready) and hold -2.3 ps at FF (rq_rd_hdr); not a release
+13_recovery,crb_top,6_final,11.4,0.0,5.7,not recorded,0,12919.5,run J: route stage times ports with flat offsets (16 ps setup at inputs and 10 ps hold at outputs); flat hold +5.7 ps; flat setup -4.5 ps on rel_ready
+13_recovery,crb_top,5_1_grt,-17.1,-1084.3,-0.7,not recorded,not recorded,12892.4,run K: flat offsets from the clock tree on (figures against the offset budgets); router left one short; extraction stopped; not taken
+13_recovery,crb_top,6_final,14.2,0.0,6.2,not recorded,0,12919.5,run L (7ef564b): J and spare hold cells on setup misses taken out (one at rel_ready); flat setup +14.2 ps and hold +6.2 ps; sign-off slack 36 of 36
+13_recovery,crb_slice,signoff,93.7,0.0,12.2,25,0,3917.5,release 1.1: make signoff from a clean clone of 7ef564b; SIGNOFF PASS; 28 checks; 23787 placed and 1405 delay cells
+13_recovery,crb_top,signoff,14.6,0.0,6.0,135,0,12735.8,release 1.1: make signoff from a clean clone of 7ef564b; SIGNOFF PASS; 29 checks; 16 of 16 steps; skew 84.4 ps; IR 2.41%; 76812 placed and 11479 delay cells
+13_recovery,crb_top,handoff,14.2,0.0,6.2,135,0,12735.8,make handoff and check-handoff in the release clone of 7ef564b; flat figures; 29 files; every read-back passes
