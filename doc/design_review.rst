@@ -19,14 +19,19 @@ protocol models in ``model/`` and the layout runs, whose records are in
 Run status
 ----------
 
-Release 1.0 (commit 1c4c3ba) holds the paced posts of the read scheduler
-(a692718, case SP-10) and the clock gate sizes of the top's layout. Its
-``make signoff`` from a clean clone rebuilt both levels and gave SIGNOFF PASS
-at both, with every own check passing (run record "Closure: throughput at
-every seed, the post rate, and release 1.0"). All twelve runs of the top's
-testbench pass there on the RTL and on both netlists from random starts.
-Every unit bench passes except the tag pool's, which is a listed miss
-(testbench notes, section Unit testbenches).
+Release 1.1 (commit 7ef564b) holds release 1.0's function and testbench and
+the recovered layout of both levels. Its ``make signoff`` from a clean clone
+rebuilt both levels and gave SIGNOFF PASS at both, with every own check
+passing, flat timing across both levels at setup +14.2 ps (SS) and hold
++6.2 ps (FF) among them (run record "Cell recovery: delay cells and hold
+repair, and release 1.1"). Release 1.0 (commit 1c4c3ba) holds the paced
+posts of the read scheduler (a692718, case SP-10) and the clock gate sizes
+of the top's layout, and its ``make signoff`` from a clean clone passed in
+the same way (run record "Closure: throughput at every seed, the post rate,
+and release 1.0"). All twelve runs of the top's testbench pass in both
+releases' sign-off runs on the RTL and on both netlists. Every unit bench
+passes except the tag pool's, which is a listed miss (testbench notes,
+section Unit testbenches).
 
 First and second review of the plan
 -----------------------------------

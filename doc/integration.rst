@@ -8,15 +8,18 @@ partition ``crb_slice`` inside. It runs on ``core_clk`` alone at 1.0 GHz. The
 outline was fixed at RTL freeze (see the Cymophane-CRB plan, section
 Floorplan).
 
-Both levels pass the sign-off command on the layout of release 1.0 (run
-record "Closure: throughput at every seed, the post rate, and release 1.0",
-release run of commit 1c4c3ba), and flat timing across both levels meets in
+Both levels pass the sign-off command on the layout of release 1.1 (run
+record "Cell recovery: delay cells and hold repair, and release 1.1",
+release run of commit 7ef564b), and flat timing across both levels meets in
 both modes at SS and FF. The register files and the top's memories have
 typical timing views only, so timing and power figures that rest on them are
 estimates. Figures marked "release run" come from that run, and figures
-marked "hand-off run" from the same record's hand-off run (commit 1cc7714,
-whose layout inputs equal 1c4c3ba's), which read the views of that layout
-back.
+marked "hand-off run" from ``make handoff`` and ``make check-handoff`` in the
+same clone of 7ef564b, which read the views of that layout back (29 files, a
+manifest naming 7ef564b with a clean tree, every read-back passing). Release
+1.0 (1c4c3ba) had the same ports, budgets, outline and supplies; its own
+figures stand in its run record, "Closure: throughput at every seed, the post
+rate, and release 1.0".
 
 Top ports
 ---------
@@ -204,28 +207,40 @@ by 5% early and late.
      - FF
    * - insertion from ``core_clk`` to the registers and memories, min to max
        (ps)
-     - 600.0 to 670.5
-     - 322.6 to 379.6
+     - 584.8 to 671.6
+     - 314.3 to 381.4
    * - mean insertion (ps)
-     - 637.9
-     - 348.3
+     - 636.5
+     - 345.5
    * - skew across both levels (ps), limit 100
-     - 70.5
-     - 57.0
+     - 86.8
+     - 67.1
    * - insertion at the slice clock pins (ps)
-     - 372.6 to 397.1
-     - 203.0 to 227.4
+     - 340.5 to 360.9
+     - 181.8 to 208.6
    * - insertion inside a slice, pin to registers (ps)
-     - 249.8 to 273.4
-     - 126.3 to 152.3
+     - 292.1 to 309.3
+     - 155.6 to 169.7
    * - ``core_clk`` pin capacitance in the top's timing view (fF)
-     - 2.63 to 2.93
-     - 2.84 to 3.15
+     - 1.21 to 1.52
+     - 1.43 to 1.74
+
+The top's own registers see the clock earlier than the slices' registers:
+their mean is 621.1 ps at SS and 335.6 ps at FF, against 641.6 to 659.0 ps
+and 343.2 to 368.9 ps for the four slices. The port budgets in the per-mode
+SDC count from the register nearest the top's own mean, as sign-off counts
+them. Flat timing counts them from the mean over both levels, 15 ps later at
+SS and 10 ps later at FF, and the layout meets both.
 
 The port budgets count from the mean insertion, so at the pins the top's
-timing view shows a clock-to-output of 690 to 883 ps at SS and 374 to 482 ps
-at FF, and a hold requirement at the inputs of up to 504 ps at SS and 274 ps
-at FF. The view's minimum period is 967.2 ps at SS (hand-off run).
+timing view shows a clock-to-output of 683 to 866 ps at SS and 363 to 458 ps
+at FF, and a hold requirement at the inputs of up to 484 ps at SS and 254 ps
+at FF. The view's minimum period is 985.8 ps at SS (hand-off run).
+
+Release 1.1's tree is that of the cell recovery. Against release 1.0 the
+skew across both levels rose from 70.5 to 86.8 ps at SS and from 57.0 to
+67.1 ps at FF, and the insertion at the registers runs 584.8 to 671.6 ps at
+SS against 600.0 to 670.5 ps.
 
 Reset
 -----
@@ -280,15 +295,15 @@ all four slices in between. Every clock gate takes ``scan_en`` as its test
 enable, and the reset is synchronous, so ``core_rst_n`` does not disturb a
 shift.
 
-In the routed slice the 6,300 scan flops form 12 chains of 394 and 4 of 393.
-The four chains of 393 (0, 4, 8 and 12) invert the data between the slice's
-``scan_in`` and ``scan_out``, and the others do not. At the top each chain holds 2,784 to
-2,790 flops: 132 or 133 in the west region, 393 or 394 in each slice, and
-1,080 or 1,081 on the way back, with a lockup latch at each of its five segment
-boundaries (release run).
+In the routed slice the 6,299 scan flops form 11 chains of 394 and 5 of 393.
+The five chains of 393 (0, 3, 6, 9 and 12) invert the data between the
+slice's ``scan_in`` and ``scan_out``, and the others do not. At the top each
+chain holds 2,775 to 2,781 flops: 141 or 142 in the west region, 393 or 394 in
+each slice, and 1,062 or 1,063 on the way back, with a lockup latch at each of
+its five segment boundaries (release run).
 
 Shift is timed by the ``shift`` SDC at 10 ns. Flat timing gives a setup slack
-of 4,486.1 ps at SS and a hold slack of 9.6 ps at FF in ``shift`` (hand-off
+of 4,441.4 ps at SS and a hold slack of 6.2 ps at FF in ``shift`` (hand-off
 run). The timing views are written in ``func``, where ``scan_en`` is held at 0,
 so ``scan_en`` has no check in them and scan paths must be timed with the
 netlist, the SPEF and the ``shift`` SDC.
@@ -314,13 +329,16 @@ at the top, since the two drops add.
    * - figure
      - value
    * - block power on the sustained workload
-     - 393.5 mW, 322.6 mW of it in the memories and register files of both
-       levels, with the specification's analysis powers added to their
-       Liberty power
+     - 392.5 mW (release 1.0: 393.5 mW). Sign-off counts 352.3 mW of it in
+       the top's macros, its seven memories and the four slices as their
+       views give them. The slice's own sign-off reads 81.0 mW, 73.6 mW of
+       it in its register files. The memories' power includes the
+       specification's analysis powers added to their Liberty power
    * - drop inside a slice, VDD / VSS (limit 0.5%)
      - 0.31% / 0.29%
    * - drop at the top, VDD / VSS (limit 2.5%)
-     - 2.41% / 2.32%
+     - 2.41% / 2.32% (2.4086% / 2.3160%, against release 1.0's 2.4064% /
+       2.3156%)
 
 The power rests on the memories' typical views and is an estimate.
 
@@ -344,8 +362,10 @@ Known limits
   cold start does not leave lines queued for ``rel_`` (see the interface
   specification, section Throughput and latency). With it the sustained
   workload reaches 64.0000 bytes per cycle on ``cpl_`` and ``rel_`` at seeds
-  1 to 15, with no cycle lost on ``cpl_`` (RTL of a692718, which release 1.0
-  carries unchanged). The release run gives the same at seeds 1 to 5.
+  1 to 15, with no cycle lost on ``cpl_`` (RTL of a692718, whose function
+  releases 1.0 and 1.1 carry unchanged). Release 1.0's run gave the same at
+  seeds 1 to 5; release 1.1's sign-off runs seed 1 and reads 64 bytes per
+  cycle in and out with no idle completion cycle.
 - At full link load the block needs the traffic spread over the four slices,
   since one slice holds 128 of the 512 reorder lines.
 - Descriptors of 64 bytes run at about half rate, since the ring writer takes

@@ -681,6 +681,23 @@ the registers' mean, against about 45 ps as sinks. Flat skew across both
 levels is at most 100 ps and is measured by our own script, since the
 sign-off command counts only the top's own registers.
 
+The port budgets count from the mean clock arrival at the registers. Sign-off
+sees each slice as a macro and takes the mean over the top's own registers,
+while flat timing takes it over the registers of both levels. The top's tree
+leaves its own registers before the slices' registers: in the release run of
+e442650 the top's mean was 620.6 ps at SS and each slice's 641.7 to 659.0 ps,
+so the mean over both levels lay 15.4 ps later at SS and 9.9 ps later at FF
+than the top's (late arrivals, clock skew step). Flat timing then missed
+``rel_ready``'s setup by 4.3 ps and the hold of ``rq_rd_hdr`` outputs by
+2.3 ps, which sign-off had passed. From 7ef564b the top's repair on the
+extracted routes times the inputs' setup 16 ps and the outputs' hold 10 ps
+later than sign-off does, and takes out hold cells that stand on a setup
+miss where every path through them holds more than the cell's delay and the
+margin (run record "Cell recovery: delay cells and hold repair, and release
+1.1"). A tree that balanced the top's registers to the slices' mean would
+close the gap at its cause. It would rebuild the top from the tree on and has
+not been tried.
+
 Once the tree stands, the scan chains are put in clock order. Each run of a
 chain between ports, lockup latches and slices keeps its flops, and they are
 regrouped by the leaf that clocks them, so that a shift path, which has no
@@ -887,18 +904,22 @@ freeze on.
 Cells at the release
 ~~~~~~~~~~~~~~~~~~~~
 
-The RTL of 1c4c3ba synthesizes to 52,718 cells at the top and 19,147 in the
-slice, and the routed databases hold 93,880 and 27,653 cells (release build
-of 1c4c3ba, ``make signoff`` from a clean clone). ``make cell-census`` reads
-the synthesized netlists and routed databases of a build as they stand and
-writes the tables below to ``build/crb_top/census``. The figures here come
-from its run on that build.
+The RTL of release 1.1 (7ef564b) synthesizes to 51,759 cells at the top and
+19,147 in the slice, and the routed databases hold 76,812 and 23,787 placed
+cells (release build of 7ef564b, ``make signoff`` from a clean clone). Release
+1.0 (1c4c3ba) synthesized to 52,718 and 19,147 and routed to 93,880 and
+27,653. ``make cell-census`` reads the synthesized netlists and routed
+databases of a build as they stand and writes the tables below to
+``build/crb_top/census``. The figures here come from its run in the release
+run of 7ef564b, and those of release 1.0 from its run on the release build of
+1c4c3ba.
 
-The slice's netlist and its tables are the same as in the release build of
-0631a05 (run record "Release: RTL freeze and make signoff from a clean
-checkout"). The top has 616 more synthesized cells than in that build. The
-post rate's counter adds two registers to the splitter, and most of the
-other cells are in the tag pool (396) and the merge (249).
+Release 1.1 removes the registers that loaded a constant (see below): 146 at
+the top and one in the slice. The top's cells fall by 959, most of them in
+the ring writer (693) and the splitter (63); the tag pool's 213 fewer cells
+come from how synthesis and the census share out logic, since its RTL is
+unchanged. The slice has 19,147 cells as before, with 6,299 registers against
+6,300.
 
 Synthesis writes a flat netlist. Registers, clock gates and memories keep
 their RTL instance paths in it, but logic cells get made-up names, so the
@@ -912,60 +933,69 @@ only its two reset registers. The specification gives only each level's
 total, so the table gives each unit's share of its level's synthesized cells
 instead of a share of the estimate.
 
-.. list-table:: Synthesized cells by unit (release build of 1c4c3ba)
+.. list-table:: Synthesized cells by unit (release build of 7ef564b; cells of release 1.0 from its build of 1c4c3ba)
    :header-rows: 1
-   :widths: 38 8 12 12 16 14
+   :widths: 34 7 10 10 10 14 15
 
    * - unit
      - level
      - cells
+     - cells in 1.0
      - registers
      - inverters after a register
      - share of the level
    * - ``crb_cfg``
      - top
+     - 4,091
      - 4,106
      - 948
-     - 498
-     - 7.8%
+     - 495
+     - 7.9%
    * - ``crb_splitter``
      - top
+     - 6,783
      - 6,846
-     - 2,679
-     - 846
-     - 13.0%
+     - 2,655
+     - 887
+     - 13.1%
    * - ``crb_tag_pool``
      - top
+     - 9,658
      - 9,871
      - 1,211
-     - 658
+     - 652
      - 18.7%
    * - ``crb_tag_table``
      - top
+     - 897
      - 895
      - 205
-     - 170
+     - 169
      - 1.7%
    * - ``crb_cpl_steer``
      - top
+     - 5,502
      - 5,508
      - 4,446
-     - 781
-     - 10.4%
+     - 769
+     - 10.6%
    * - ``crb_merge``
      - top
+     - 12,223
      - 12,242
      - 6,646
-     - 600
-     - 23.2%
+     - 608
+     - 23.6%
    * - ``crb_ring_writer``
      - top
+     - 11,608
      - 12,301
-     - 3,252
-     - 1,768
-     - 23.3%
+     - 3,130
+     - 1,590
+     - 22.4%
    * - ``crb_reset_pipe``
      - top
+     - 19
      - 19
      - 10
      - 5
@@ -973,65 +1003,76 @@ instead of a share of the estimate.
    * - credit registers of ``crb_top`` (``cr_line_q``, ``cr_slot_q``)
      - top
      - 16
+     - 16
      - 8
      - 0
      - under 0.1%
    * - logic shared by two or more units
      - top
+     - 876
      - 877
      - 0
-     - 302
+     - 317
      - 1.7%
-   * - constant port drivers (``scan_out``, fixed ``rq_rd_hdr`` bits)
+   * - constant port drivers (``scan_out``, fixed ``rq_rd_hdr`` and ``rq_wr_hdr`` bits)
      - top
+     - 86
      - 37
      - 0
      - 0
-     - 0.1%
+     - 0.2%
    * - total
      - top
+     - 51,759
      - 52,718
-     - 19,405
-     - 5,628
+     - 19,259
+     - 5,492
      - 100%
    * - ``slc_write``
      - slice
+     - 2,850
      - 2,844
      - 906
-     - 714
+     - 713
      - 14.9%
    * - ``slc_bitmap``
      - slice
+     - 1,599
      - 1,632
      - 362
-     - 162
-     - 8.5%
+     - 167
+     - 8.4%
    * - ``slc_desc``
      - slice
+     - 1,450
      - 1,451
      - 444
-     - 346
+     - 357
      - 7.6%
    * - ``slc_release``
      - slice
+     - 12,818
      - 12,819
-     - 4,586
-     - 1,846
-     - 67.0%
+     - 4,585
+     - 1,811
+     - 66.9%
    * - reset registers of ``crb_slice``
      - slice
+     - 2
      - 2
      - 2
      - 0
      - under 0.1%
    * - logic shared by two or more units
      - slice
+     - 410
      - 382
      - 0
-     - 160
-     - 2.0%
+     - 157
+     - 2.1%
    * - constant port drivers (``scan_out``)
      - slice
+     - 18
      - 17
      - 0
      - 0
@@ -1039,97 +1080,129 @@ instead of a share of the estimate.
    * - total
      - slice
      - 19,147
-     - 6,300
-     - 3,228
+     - 19,147
+     - 6,299
+     - 3,205
      - 100%
 
 The routed census sorts each cell by the step that made it, which the router
 records in the instance name, and it fails on a cell that fits no kind.
 Memories, slices, taps, end caps, fill and decaps are left out of the table:
-at the top 7 memories, 4 slices, 6,299 taps and end caps and 179,873 fill and
-decap cells, and in the slice 10 memories, 3,346 taps and end caps and 33,321
-fill and decap cells.
+at the top 7 memories, 4 slices, 6,299 taps and end caps and 171,898 fill and
+decap cells, and in the slice 10 memories, 3,346 taps and end caps and 32,217
+fill and decap cells (release 1.0: 179,873 and 33,321 fill and decap cells).
 
-.. list-table:: Placed cells by kind, routed databases (release build of 1c4c3ba)
+.. list-table:: Placed cells by kind, routed databases (release builds of 7ef564b and, for 1.0, 1c4c3ba)
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 32 12 10 12 12 10 12
 
    * - kind
      - ``crb_top``
      - share
+     - top in 1.0
      - ``crb_slice``
      - share
+     - slice in 1.0
    * - logic from synthesis
+     - 32,046
+     - 41.7%
      - 32,251
-     - 34.4%
+     - 12,751
+     - 53.6%
      - 12,725
-     - 46.0%
    * - logic rebuilt by timing repair
+     - 601
+     - 0.8%
      - 1,193
-     - 1.3%
+     - 44
+     - 0.2%
      - 40
-     - 0.1%
    * - registers (scan flops)
+     - 19,259
+     - 25.1%
      - 19,405
-     - 20.7%
+     - 6,299
+     - 26.5%
      - 6,300
-     - 22.8%
    * - clock gates
      - 47
      - 0.1%
+     - 47
      - 7
-     - under 0.1%
+     - 0%
+     - 7
    * - clock tree buffers
+     - 1,619
+     - 2.1%
      - 1,793
-     - 1.9%
+     - 392
+     - 1.6%
      - 347
-     - 1.3%
    * - hold delay cells and buffers
+     - 11,476
+     - 14.9%
      - 23,121
-     - 24.6%
+     - 1,316
+     - 5.5%
      - 4,983
-     - 18.0%
    * - repair buffers (setup, slew, wire length)
+     - 9,262
+     - 12.1%
      - 13,470
-     - 14.3%
+     - 1,364
+     - 5.7%
      - 1,688
-     - 6.1%
    * - port buffers
+     - 2,122
+     - 2.8%
      - 2,149
-     - 2.3%
+     - 1,037
+     - 4.4%
      - 985
-     - 3.6%
    * - lockup latches
      - 80
      - 0.1%
+     - 80
      - 0
      - 0%
+     - 0
    * - tie cells
-     - 371
+     - 300
      - 0.4%
+     - 371
+     - 577
+     - 2.4%
      - 578
-     - 2.1%
    * - placed cells
+     - 76,812
+     - 100%
      - 93,880
+     - 23,787
      - 100%
      - 27,653
-     - 100%
-   * - cell area of these (um2)
+   * - delay cells among them (hold cells and every other HB cell)
+     - 11,479
+     -
+     - 28,636
+     - 1,405
+     -
+     - 6,255
+   * - cell area of the placed cells (um2)
+     - 12,735.8
+     -
      - 13,754.6
+     - 3,917.5
      -
      - 4,146.0
-     -
 
-The logic changes little in layout. The top's netlist has 33,264 logic
-cells, of which 32,251 keep their names from synthesis in the routed top.
-Timing repair rebuilt the other 1,013 into 1,193 cells, so the layout holds
-180 logic cells more. The layout adds about 41,200 cells to the top, mostly
-hold delay cells (23,121) and repair buffers (13,470). Of the repair
-buffers, 5,515 at the top and 501 in the slice are delay cells, and so are
-771 of the slice's 985 port buffers. The top's clock tree has 553 buffers
-and inverters more than in the release build of 0631a05, whose layout still
-allowed the DC clock gates. Registers take 51.4% of the top's placed cell
-area.
+The logic changes little in layout. In release 1.1, 32,046 of the top's logic
+cells keep their names from synthesis in the routed top and timing repair
+rebuilt others into 601 cells (release 1.0: 32,251 and 1,193). The layout
+adds about 25,000 cells to the top's synthesized netlist, mostly hold delay
+cells (11,476) and repair buffers (9,262), against about 41,200 in release
+1.0. Of all the top's placed cells, 11,479 are delay cells, 3 of them among
+the repair buffers; the slice holds 1,405, 89 of them among its port buffers.
+Registers take 55.1% of the top's placed cell area (51.4% in release 1.0).
 
 No cell of either netlist lacks a path to an output port, a memory or a
 slice. The census finds one group of cells that serves no function: 146
@@ -1320,6 +1393,11 @@ script that makes it.
 - Before routing, ``rel_ready`` is timed 20 ps later and the clock gates'
   enables against 20 ps more setup uncertainty, since both lost that much
   between global route and the extracted routes in trial runs.
+- On the extracted routes the top times the inputs' setup 16 ps and the
+  outputs' hold 10 ps later than sign-off, as flat timing counts the port
+  budgets (see Clock tree), and takes out hold cells that stand on a setup
+  miss with hold to spare (7ef564b). The release run of e442650, without
+  this step, missed flat timing by 4.3 ps of setup and 2.3 ps of hold.
 
 The flow's hold margin stays at 20 ps. Measured per endpoint on the release
 build of 1c4c3ba, the top's FF hold slack on the extracted routes fell short
@@ -1329,7 +1407,7 @@ of its global-route estimate by 16.2 ps at the 0.1th percentile and by
 cells and hold repair, and release 1.1"). The 5 ps on the routes covers that
 last gap. The uncertainty, derates, modes and port budgets are unchanged.
 
-.. list-table:: Release 1.0 against release 1.1, routed databases (release builds of 1c4c3ba and e442650)
+.. list-table:: Release 1.0 against release 1.1, routed databases (release builds of 1c4c3ba and 7ef564b)
    :header-rows: 1
 
    * - figure
@@ -1338,11 +1416,11 @@ last gap. The uncertainty, derates, modes and port budgets are unchanged.
      - target
    * - delay cells at the top
      - 28,636
-     - 11,210
+     - 11,479
      - at most 14,300
    * - placed cells at the top
      - 93,880
-     - 76,534
+     - 76,812
      - at most 80,000
    * - delay cells in the slice
      - 6,255
@@ -1352,10 +1430,26 @@ last gap. The uncertainty, derates, modes and port budgets are unchanged.
      - 27,653
      - 23,787
      - at most 24,500
+   * - the top's power in sign-off
+     - 393.5 mW
+     - 392.5 mW
+     - under 393.5 mW
+   * - the top's static drop, VDD / VSS
+     - 2.4064% / 2.3156%
+     - 2.4086% / 2.3160%
+     - at most 2.41% / 2.32%
    * - hold endpoints under 20 ps before repair, top and slice
      - 10,605 and 3,652
      - 7,152 and 1,414
      -
+
+The run record "Cell recovery: delay cells and hold repair, and release 1.1"
+gives the delay cells of each class in both releases. The census of release
+1.1 reads the global route stage's database before hold repair, that of
+release 1.0 the tree stage's with its hold cells taken out, so the slack
+before repair of the two is not compared. The top's drop meets its target
+at the two decimals that the target gives, and reads 0.002 points higher on
+VDD than release 1.0's.
 
 The targets are those of the cell recovery, held by ``make census-targets``
 in ``make signoff``, not limits of the specification.
@@ -1364,9 +1458,9 @@ Risks
 -----
 
 - The grant loop spans about 288 um of the slice row in one cycle. The top's
-  routed timing covers it. The top's setup slack is +35.4 ps in release 1.0,
-  on the path from the tag table's read data to a clock gate's enable, which
-  needs the gates kept off the DC variants.
+  routed timing covers it. The top's setup slack is +14.6 ps in release 1.1
+  (+35.4 ps in release 1.0), on the path from the tag table's read data to a
+  clock gate's enable, which needs the gates kept off the DC variants.
 - The sustained workload runs at full link load with the 512 lines in use
   all the time, so the rate rests on the pacing of posts at start-up (see
   Start-up queue and the post rate). A cold start at the header rate lost 0
@@ -1375,15 +1469,21 @@ Risks
 - With 256 tags, 64-byte reads run at 39.59 bytes a cycle on ``cpl_`` at the
   workload's round trip (``tags`` run). At 64-byte reads the two tag table
   banks also run at full port load.
-- The top synthesizes to 52,718 cells at 1c4c3ba, 1,282 under the size
+- The top synthesizes to 51,759 cells in release 1.1, 2,241 under the size
   check's bound of 54,000, so its RTL has little room to grow.
-- The slice's routed cells fill about 60% of its core against the 54% of
-  the frozen netlist, mostly through hold delay cells, so the outline has
-  little room for later growth. A larger slice would widen the slices to
-  keep the die near 2 to 1.
+- The slice's routed cells, taps and memories fill 58.4% of its core in
+  release 1.1 (60.4% in release 1.0) against the 54% of the frozen netlist,
+  so the outline has some room for later growth. A larger slice would widen
+  the slices to keep the die near 2 to 1.
+- Flat timing counts the port budgets from a mean 10 to 16 ps later than
+  sign-off's, since the top's tree leaves its own registers before the
+  slices'. The layout repairs to flat timing's budgets with measured
+  offsets, which a change of the tree or the slice would have to measure
+  again.
 - The latency has one cycle of margin, and only if the slice announces a beat
   in the cycle of its fold.
 - The top's IR share depends on the chip's bump pitch, which the integration
   notes state as an assumption. The top's sign-off IR reads 2.41% against
-  its 2.5% share in release 1.0 (run record "Closure: throughput at every
-  seed, the post rate, and release 1.0"), so little margin is left.
+  its 2.5% share in release 1.1, as in release 1.0 (run record "Cell
+  recovery: delay cells and hold repair, and release 1.1"), so little margin
+  is left.
