@@ -260,3 +260,15 @@ checks-top: check-pins check-slice-row check-slice-utilization check-slvt check-
 
 clean-top:
 	rm -rf $(TOP_BUILD)
+
+# CLOCK TABLES
+# The clock tree of both levels stage by stage at SS and FF, with the slice view's insertion at each slice pin and the
+# mean arrivals by level. Like the census, it reads a build as it stands and rebuilds nothing: CLOCK_FROM names the
+# build folder, and the tables go to $(TOP_CHECKS)/clock_tables.
+CLOCK_FROM        ?= build
+CLOCK_TOP_LEVEL    = $(TOP)=$(CLOCK_FROM)/$(TOP)/6_final.v,$(CLOCK_FROM)/$(TOP)/6_final.spef
+CLOCK_SLICE_LEVEL  = $(SLICE)=$(CLOCK_FROM)/$(SLICE)/6_final.v,$(CLOCK_FROM)/$(SLICE)/6_final.spef
+
+.PHONY: clock-tables
+clock-tables:
+	$(call own_check,clock_tables,scripts/checks/clock_tables --level $(CLOCK_TOP_LEVEL) --level $(CLOCK_SLICE_LEVEL) --views $(CLOCK_FROM)/$(SLICE)/views --work $(TOP_CHECKS)/clock_tables)

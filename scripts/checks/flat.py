@@ -98,7 +98,7 @@ def block_instances(levels):
     return instances
 
 
-def run_session(options, levels, instances, mode, corner):
+def run_session(options, levels, instances, mode, corner, extra=None):
     work = ROOT / options.work
     top = levels[0][0]
     sdc = options.sdc or f"constraints/{top}.sdc"
@@ -115,6 +115,7 @@ def run_session(options, levels, instances, mode, corner):
         "FLAT_CLOCK_PIN": options.clock_pin,
         "FLAT_REPORTS": str(work / "reports"),
         "FLOW_HOME": os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+        **(extra or {}),
     }
     log = work / f"{mode}_{corner}.log"
     text = run_timer(SESSION, log, environment, options.timeout)
@@ -122,7 +123,7 @@ def run_session(options, levels, instances, mode, corner):
 
 
 def parse_session(text, log):
-    figures = {"arrivals": {}, "insertion": {}, "notes": []}
+    figures = {"arrivals": {}, "insertion": {}, "pins": {}, "notes": []}
     for line in text.splitlines():
         if not line.startswith("flat "):
             continue
@@ -139,6 +140,10 @@ def parse_session(text, log):
             figures["arrivals"][words[2]] = pairs(words[3:], line)
         elif words[1] == "insertion":
             figures["insertion"][words[2]] = {"pin_ps": float(words[4]), **pairs(words[6:], line)}
+        elif words[1] == "pin":
+            figures["pins"][words[2]] = pairs(words[3:], line)
+        elif words[1] == "tree":
+            figures["tree"] = pairs(words[2:], line)
         elif words[1] == "done":
             figures["done"] = True
         else:

@@ -164,4 +164,80 @@ foreach {instance spef} $::env(FLAT_BLOCK_SPEFS) {
     set inside [lmap value [dict get $arrivals $instance] { expr {$value - $at_pin} }]
     puts [format "flat insertion %s pin_ps %.2f inside %s" $instance $at_pin [spread $inside]]
 }
+
+# PIN FIGURES
+# Late arrival and rising transitions at the pins that FLAT_PINS names.
+if {[info exists ::env(FLAT_PINS)]} {
+    foreach name $::env(FLAT_PINS) {
+        set pin [get_pins $name]
+        puts [format "flat pin %s arrival_ps %.3f slew_max_ps %.3f slew_min_ps %.3f" $name \
+            [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise] [get_property $pin slew_min_rise]]
+    }
+}
+
+# CLOCK TREE
+# Written only when FLAT_TREE names a file. Every register, memory and clock gate, and each block's clock pin, is
+# walked back to the clock port through the driver of each net. The port net of a block has no driver inside the
+# block, so the walk steps out through the block's pin, which stays in the tree as a node of its own.
+proc tree_node {pin} {
+    global parents tree
+    set net [get_nets -of_objects $pin]
+    set net_name [get_full_name $net]
+    if {[dict exists $parents $net_name]} {
+        return [dict get $parents $net_name]
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output && is_hierarchical == 0"]
+    set block_pin [get_pins -quiet $net_name]
+    if {[llength $drivers] == 1} {
+        set cell [get_cells -of_objects $drivers]
+        set name [get_full_name $cell]
+        set ref [get_property $cell ref_name]
+        if {[string match ICG* $ref]} {
+            set input [get_pins $name/CLK]
+        } else {
+            set input [get_pins -of_objects $cell -filter "direction == input"]
+        }
+        if {[llength $input] != 1} {
+            error "flat: $name ($ref) drives the clock tree but has no single clock input"
+        }
+        set node cell:$name
+        puts $tree [format "cell %s %s %.3f %.3f %.3f %s" $name $ref [get_property $input arrival_max_rise] \
+            [get_property $drivers arrival_max_rise] [get_property $input slew_max_rise] [tree_node $input]]
+    } elseif {[llength $drivers] == 0 && [llength [get_ports -quiet -of_objects $net]] == 1} {
+        set node port:[get_full_name [get_ports -of_objects $net]]
+    } elseif {[llength $drivers] == 0 && [llength $block_pin] == 1 && [get_property $block_pin is_hierarchical]} {
+        set node pin:$net_name
+        puts $tree [format "pin %s %.3f %.3f %.3f %s" $net_name [get_property $block_pin arrival_max_rise] \
+            [get_property $block_pin slew_max_rise] [get_property $block_pin slew_min_rise] [tree_node $block_pin]]
+    } else {
+        error "flat: net $net_name of the clock tree has [llength $drivers] drivers"
+    }
+    dict set parents $net_name $node
+    return $node
+}
+
+if {[info exists ::env(FLAT_TREE)]} {
+    set tree [open $::env(FLAT_TREE) w]
+    set parents {}
+    set clock_port [get_ports $::env(FLAT_CLOCK_PIN)]
+    puts $tree [format "port %s %.3f" [get_full_name $clock_port] [get_property $clock_port arrival_max_rise]]
+
+    set sinks {}
+    foreach pin [all_registers -clock_pins] {
+        set ref [get_property [get_cells -of_objects $pin] ref_name]
+        lappend sinks $pin [expr {$ref in $memory_cells ? "memory" : "register"}]
+    }
+    foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *] {
+        lappend sinks [get_pins [get_full_name $cell]/CLK] gate
+    }
+    foreach {instance spef} $::env(FLAT_BLOCK_SPEFS) {
+        lappend sinks [get_pins $instance/$::env(FLAT_CLOCK_PIN)] block
+    }
+    foreach {pin kind} $sinks {
+        puts $tree [format "sink %s %s %s %.3f %s" $kind [get_full_name $pin] \
+            [get_property [get_cells -of_objects $pin] ref_name] [get_property $pin arrival_max_rise] [tree_node $pin]]
+    }
+    close $tree
+    puts "flat tree sinks [expr {[llength $sinks] / 2}] nets [dict size $parents]"
+}
 puts "flat done"
