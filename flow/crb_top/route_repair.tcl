@@ -72,8 +72,7 @@ proc end_edit {} {
         }
     }
     global_route -end_incremental
-    detailed_route -output_drc $::build_dir/reports/5_2_route_drc.rpt -bottom_routing_layer $::min_layer \
-        -top_routing_layer $::max_layer
+    route_details
 }
 
 for {set round 0} {$round < 4} {incr round} {
