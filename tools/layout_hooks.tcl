@@ -7,3 +7,16 @@ set hold_repair_options {-hold_missed_only}
 # Logic is not rebuilt on the routed database. Cells may still move and registers change their clock net, since the
 # nets of every changed cell are routed again.
 set route_setup_options {-skip_remap}
+
+# CLOCK TREE
+# The builder spends skew on timing unless a limit bounds it. The top balances its own registers to the slice's
+# mean insertion, so the slice's tree keeps to 30 ps, and the top's to 40 ps.
+set tree_builder_options {
+    crb_slice {-max_skew 30}
+    crb_top   {-max_skew 40}
+}
+
+# SETUP REPAIR ON GLOBAL ROUTES
+# The repair's last step trades area for near misses. At the top, whose rel_ready paths cannot close before routing,
+# it once added 9,000 buffers (4.2% of the area) and left the worst slack 1.1 ps lower, so it is left out.
+set grt_setup_options {-skip_last_gasp}
