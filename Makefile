@@ -59,7 +59,7 @@ endef
 
 $(eval $(call layout_stage,2_floorplan,flow/floorplan.tcl,flow/pdn.tcl flow/scan.tcl flow/checks.tcl flow/$(SLICE)/floorplan.tcl $(SLICE_BUILD)/synth.v))
 $(eval $(call layout_stage,3_place,flow/place.tcl,flow/scan.tcl $(SLICE_BUILD)/2_floorplan.odb))
-$(eval $(call layout_stage,4_cts,flow/cts.tcl,flow/margins.tcl flow/scan_order.tcl flow/$(SLICE)/clock.tcl $(SLICE_BUILD)/3_place.odb))
+$(eval $(call layout_stage,4_cts,flow/cts.tcl,flow/margins.tcl flow/scan_order.tcl flow/$(SLICE)/clock.tcl $(PNR_HOOKS) $(SLICE_BUILD)/3_place.odb))
 $(eval $(call layout_stage,5_1_grt,flow/grt.tcl,flow/margins.tcl $(PNR_HOOKS) $(SLICE_BUILD)/4_cts.odb))
 $(eval $(call layout_stage,5_route,flow/route.tcl,flow/$(SLICE)/eco.tcl $(SLICE_BUILD)/5_1_grt.odb))
 $(eval $(call layout_stage,6_final,flow/finish.tcl,$(SLICE_BUILD)/5_route.odb))

@@ -6,6 +6,12 @@ set_dont_use $layout_dont_use
 
 # CLOCK TREE
 # The register files stay on the tree: the builder balances their clock pins with the flops' (see the run records).
+# Options of the tree builder's own come from the hooks file, by level.
+set tree_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+    set tree_options [dict get $tree_builder_options $block]
+}
 source flow/$block/clock.tcl
 
 # TIMING REPAIR

@@ -17,17 +17,18 @@ if {[info exists layer_adjustments]} {
 global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt
 
 # TIMING REPAIR
+set grt_setup_options {}
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$grt_setup_options
 
 # HOLD REPAIR
 # The delay cells serve hold repair alone. Left to setup and slew repair, they were taken as small buffers on side
 # branches, 5,500 of them at the top.
 write_db $build_dir/5_1_grt_before_hold.odb
-set hold_repair_options {}
-if {[info exists ::env(LAYOUT_HOOKS)]} {
-    source $::env(LAYOUT_HOOKS)
-}
 # Hold repair keeps the setup margin: at the top, delay cells put at shared register inputs had taken rel_ready's
 # paths to the merge's output stage 5 ps past setup once routed.
 unset_dont_use $hold_cells

@@ -12,7 +12,7 @@ source flow/$block/eco.tcl
 proc route_details {} {
     set report $::build_dir/reports/5_2_route_drc.rpt
     detailed_route -output_drc $report -bottom_routing_layer $::min_layer -top_routing_layer $::max_layer
-    for {set call 0} {$call < 2 && [file size $report] > 0} {incr call} {
+    for {set call 0} {$call < 4 && [file size $report] > 0} {incr call} {
         set channel [open $report]
         set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
         close $channel

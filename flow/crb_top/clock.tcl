@@ -1,10 +1,28 @@
-# SCAN ENABLE
-# Case analysis holds scan_en at 0, so repair sees no slew on its nets, while sign-off checks their slew all the
-# same. Its tree is repaired here with scan_en free, before the clock tree takes the rows.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+# CLOCK GATES
+# The placer puts each gate beside its enable logic, up to 190 um from the registers that it clocks, and the gated
+# branch then ran back across the strip: the latest registers of release 1.1 were all behind such gates. Each gate
+# moves to the centre of its registers, so that its branch is short.
+set moved 0
+foreach inst [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set gate [[ord::get_db_block] findInst [get_full_name $inst]]
+    set sum_x 0
+    set sum_y 0
+    set registers 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+            incr registers
+        }
+    }
+    if {$registers > 0} {
+        $gate setLocation [expr {$sum_x / $registers}] [expr {$sum_y / $registers}]
+        incr moved
+    }
+}
+puts "clock gates moved to their registers: $moved"
+detailed_placement
 
 # TREE
 # One tree on RVT buffers. The slices are sinks with the insertion delay of their timing view, so the top's
@@ -13,6 +31,6 @@ set_case_analysis 0 [get_ports scan_en]
 # after the registers' mean, against 45 ps on the tree.
 unset_dont_use $clock_buffers
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size 24 \
-    -sink_clustering_max_diameter 40 -max_skew 40
+    -sink_clustering_max_diameter 40 {*}$tree_options
 repair_clock_nets
 set_dont_use $clock_buffers

@@ -94,19 +94,17 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Port budgets count from the register nearest the mean clock arrival. The routed tree can move that register, and
 # with it every port's slack, away from what the global route stage repaired to, so the constraints are read again
 # on the extracted wires and setup and hold repaired once more. The hold margin here covers only the gap between
-# this extraction and sign-off's, which read 3.9 ps apart at FF in release 1.0. The ports are timed as flat timing
-# counts them (flow/flat_ports.tcl).
+# this extraction and sign-off's, which read 3.9 ps apart at FF in release 1.0.
 set route_hold_margin 5
 set hold_repair_options {}
 set route_setup_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
 }
-source flow/flat_ports.tcl
 
 # A hold cell from an earlier stage can stand on a path that now misses setup while every path through it holds far
 # more than its own delay: rel_ready kept one at its port with 58 ps of hold at FF after global route, and missed
-# setup by 4.5 ps as flat timing counts the ports. Such cells are taken out. The delay counted is the cell's latest,
+# setup by 4.5 ps in release 1.1's trials. Such cells are taken out. The delay counted is the cell's latest,
 # at SS, and each cell is weighed on the timing as it stands, one at a time.
 proc remove_spare_hold_cells {margin} {
     set spare {}
@@ -180,7 +178,6 @@ proc take_out_buffer {name} {
 extract_routes
 load_constraints
 set_propagated_clock [all_clocks]
-apply_flat_port_offsets
 begin_edit
 repair_timing -setup -setup_margin 0 {*}$route_setup_options
 unset_dont_use $hold_cells

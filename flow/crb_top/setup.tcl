@@ -109,8 +109,10 @@ set bump_pad   16.0
 set place_density 0.55
 
 # CLOCK TREE
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_root_buffer BUFx12_ASAP7_75t_R
+# RVT buffers up to BUFx24. With BUFx12 at most, each level added about 50 ps at SS while driving only two to four
+# buffers, and the tree took 6 levels to the slice pins and up to 13 to the registers.
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_wire_layer  M5
 
 # TIMING REPAIR
@@ -123,12 +125,6 @@ set tighter_inputs {rel_ready 570.0}
 # one that the tag table's read data sets, were the top's worst paths in every run. Before routing they are timed
 # against 50 ps of setup uncertainty, sign-off's 30 and 20 more.
 set gate_setup_uncertainty 50.0
-# Flat timing counts the port budgets from the mean clock arrival at the registers of both levels, sign-off from the
-# top's own registers. In the release run of e442650 the mean over both levels was 15.4 ps later at SS and 9.9 ps
-# later at FF, and flat timing missed rel_ready's setup by 4.3 ps and hold at rq_rd_hdr outputs by 2.3 ps, where the
-# flow's own timing read +10.6 and +5.7 ps. Repair on the extracted routes times the ports with these offsets
-# (flow/flat_ports.tcl).
-set flat_port_offsets {setup 16.0 hold 10.0}
 # Sign-off read hold at FF 5 ps below the flow's figure, and flat timing reads a slice's paths 4 to 6 ps worse still.
 set hold_margin  20
 set hold_buffer_percent 40

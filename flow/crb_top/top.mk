@@ -53,9 +53,9 @@ endef
 
 $(eval $(call top_stage,2_floorplan,flow/floorplan.tcl,flow/pdn.tcl flow/scan.tcl flow/checks.tcl flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl constraints/south_pins.csv $(TOP_BUILD)/synth.v))
 $(eval $(call top_stage,3_place,flow/$(TOP)/place.tcl,flow/scan.tcl flow/$(TOP)/scan.tcl $(TOP_BUILD)/2_floorplan.odb))
-$(eval $(call top_stage,4_cts,flow/cts.tcl,flow/margins.tcl flow/scan_order.tcl flow/$(TOP)/clock.tcl $(TOP_BUILD)/3_place.odb))
+$(eval $(call top_stage,4_cts,flow/cts.tcl,flow/margins.tcl flow/scan_order.tcl flow/$(TOP)/clock.tcl $(PNR_HOOKS) $(TOP_BUILD)/3_place.odb))
 $(eval $(call top_stage,5_1_grt,flow/grt.tcl,flow/margins.tcl $(PNR_HOOKS) flow/$(TOP)/grt_repair.tcl flow/$(TOP)/limits.tcl $(TOP_BUILD)/4_cts.odb))
-$(eval $(call top_stage,5_route,flow/route.tcl,$(PNR_HOOKS) flow/$(TOP)/eco.tcl flow/$(TOP)/route_repair.tcl flow/flat_ports.tcl flow/$(TOP)/limits.tcl $(TOP_BUILD)/5_1_grt.odb))
+$(eval $(call top_stage,5_route,flow/route.tcl,$(PNR_HOOKS) flow/$(TOP)/eco.tcl flow/$(TOP)/route_repair.tcl flow/$(TOP)/limits.tcl $(TOP_BUILD)/5_1_grt.odb))
 $(eval $(call top_stage,6_final,flow/finish.tcl,$(TOP_BUILD)/5_route.odb))
 
 floorplan-top: $(TOP_BUILD)/2_floorplan.odb
