@@ -61,6 +61,8 @@ def main():
             met = value <= limit
         elif row["rule"] == "below":
             met = value < limit
+        elif row["rule"] == "at least":
+            met = value >= limit
         else:
             raise SystemExit(f"census targets: FAIL unknown rule {row['rule']}")
         print(f"{'pass' if met else 'FAIL'} {row['level']} {row['figure']}: {value:g} ({row['rule']} {limit:g})")
