@@ -118,12 +118,12 @@ set clock_wire_layer  M5
 # TIMING REPAIR
 set setup_margin 10
 # rel_ready, at sign-off's 550 ps, reaches the 601 registers of the merge's output stage. Its paths lost 15 to 20 ps
-# from global route to the extracted routes in trial runs, and hold repair at global route had put delay cells on
-# them, so the layout's stages before routing take it 20 ps later.
+# from global route to the extracted routes in release 1.1's trials, and hold repair at global route had put delay
+# cells on them, so the layout's stages before routing take it 20 ps later. Release 1.2's trials kept it.
 set tighter_inputs {rel_ready 570.0}
-# The clock gates sit near the root of the tree, about 300 ps before the registers, and their enables, such as the
-# one that the tag table's read data sets, were the top's worst paths in every run. Before routing they are timed
-# against 50 ps of setup uncertainty, sign-off's 30 and 20 more.
+# The clock gates sit about 70 to 230 ps before their registers in the tree. The line gate's enable, which the tag
+# table's read data sets, missed sign-off's setup by 0.2 ps in release 1.2's run T even with this margin. Before
+# routing the gates are timed against 50 ps of setup uncertainty, sign-off's 30 and 20 more.
 set gate_setup_uncertainty 50.0
 # Sign-off read hold at FF 5 ps below the flow's figure, and flat timing reads a slice's paths 4 to 6 ps worse still.
 set hold_margin  20
