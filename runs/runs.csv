@@ -76,3 +76,31 @@ run,block,stage,setup_worst_slack_ps,setup_tns_ps,hold_worst_slack_ps,overflow,d
 13_recovery,crb_slice,signoff,93.7,0.0,12.2,25,0,3917.5,release 1.1: make signoff from a clean clone of 7ef564b; SIGNOFF PASS; 28 checks; 23787 placed and 1405 delay cells
 13_recovery,crb_top,signoff,14.6,0.0,6.0,135,0,12735.8,release 1.1: make signoff from a clean clone of 7ef564b; SIGNOFF PASS; 29 checks; 16 of 16 steps; skew 84.4 ps; IR 2.41%; 76812 placed and 11479 delay cells
 13_recovery,crb_top,handoff,14.2,0.0,6.2,135,0,12735.8,make handoff and check-handoff in the release clone of 7ef564b; flat figures; 29 files; every read-back passes
+14_clock_tree,crb_slice,6_final,62.6,0.0,7.2,not recorded,0,4017.6,run M: BUFx16f and BUFx24 in the tree with leaves of up to 40; tree 254.8 ps at SS after the tree stage; 1522 delay cells; not taken
+14_clock_tree,crb_slice,6_final,74.0,0.0,13.7,not recorded,0,4013.0,run N: M with leaves of up to 24; 256.9 ps after the tree stage; 23773 placed and 1495 delay cells; taken
+14_clock_tree,crb_slice,4_cts,63.9,0.0,-26.9,not recorded,not recorded,3978.0,run O: register files asked 15 ps early; tree 326 to 346 ps; stopped
+14_clock_tree,crb_slice,4_cts,82.0,0.0,-33.2,not recorded,not recorded,3947.6,run P: the registers that write the register files asked 15 ps late; tree 281 to 303 ps; stopped
+14_clock_tree,crb_slice,6_final,22.8,0.0,4.5,not recorded,0,4129.6,run Q: register file clocks on the leaf of their writers; hold -180.6 ps after the tree; not taken
+14_clock_tree,crb_top,6_final,2.2,0.0,5.1,not recorded,0,13109.8,run R: BUFx16f and BUFx24 at the top; flat insertion 548.2 ps; skew 71.6/60.5 ps; top mean +8.1/+2.4 ps
+14_clock_tree,crb_top,6_final,-11.0,-18.1,6.2,not recorded,0,12919.3,run S: R with every clock gate at the centre of its registers; skew 53.5/42.1 ps; 74843 placed and 8881 delay cells
+14_clock_tree,crb_top,6_final,-9.9,-9.9,6.1,not recorded,0,12937.2,run T: S without the flat port offsets; skew 53.4/42.1 ps; sign-off slack -0.21 ps at the line gate's enable
+14_clock_tree,crb_top,6_final,24.6,0.0,5.5,not recorded,0,13136.8,run U: S with the tree builder's gate copies (216); skew 62.0/46.4 ps; 77081 placed cells
+14_clock_tree,crb_top,6_final,24.6,0.0,5.5,not recorded,0,13134.7,run U without the flat port offsets; 77044 placed cells
+14_clock_tree,crb_top,6_final,13.7,0.0,4.6,not recorded,0,13402.3,run V: S with eight copies of the line gate by script; insertion 571.1 ps; skew 73.2/60.5 ps; 80538 placed cells
+14_clock_tree,crb_top,6_final,-22.5,-22.5,4.0,not recorded,0,13043.6,run W: T with copies of the line gate alone allowed; none made; ring flush path
+14_clock_tree,crb_top,6_final,22.8,0.0,5.5,not recorded,0,13063.4,run X: T with the line gate at the register nearest its enable driver; skew 73.5/60.3 ps
+14_clock_tree,crb_top,6_final,16.3,0.0,9.5,not recorded,0,13183.2,run Y: T with one gate copy per column of registers; skew 63.5/48.2 ps; 82562 placed cells (9000 buffers of the last repair step)
+14_clock_tree,crb_top,6_final,0.9,0.0,9.3,not recorded,0,12662.0,run Z: Y without the last step of setup repair at global route; skew 57.7/42.6 ps; 73325 placed and 7107 delay cells
+14_clock_tree,crb_top,6_final,7.1,0.0,6.4,not recorded,0,12430.5,run AA: Z with a setup margin of 20 ps; skew 70.5/53.1 ps
+14_clock_tree,crb_top,6_final,2.3,0.0,9.1,not recorded,0,12482.3,run AB: Z with a tree skew bound of 30 ps; skew 73.0/51.2 ps
+14_clock_tree,crb_top,6_final,-3.7,-3.7,7.7,not recorded,0,12730.3,run AB with a setup margin of 20 ps; skew 79.7/61.4 ps
+14_clock_tree,crb_top,6_final,0.9,0.0,9.3,not recorded,0,12662.0,run AC: Z with a setup margin of 15 ps on the extracted routes; no change
+14_clock_tree,crb_top,6_final,-0.2,-0.2,5.4,not recorded,0,12661.0,run AC: Z with a setup margin of 20 ps at global route only
+14_clock_tree,crb_top,6_final,-27.4,-36.3,7.2,not recorded,0,12688.4,run AD: gate copies by halving to 256 registers; insertion 563.2 ps; skew 69.4/52.5 ps
+14_clock_tree,crb_top,6_final,26.0,0.0,10.4,not recorded,0,12727.7,run AD with a tree skew bound of 30 ps; insertion 569.9 ps; skew 58.9/55.7 ps
+14_clock_tree,crb_top,5_1_grt,-24.2,-2143.0,5.8,not recorded,not recorded,12454.1,run AD: columns split above 256 registers with a margin of 20 ps; router left a short after three calls; extraction stopped
+14_clock_tree,crb_top,6_final,23.4,0.0,5.2,not recorded,0,12804.2,run AD: columns split above 256 registers; skew 82.7/66.2 ps
+14_clock_tree,crb_top,6_final,29.4,0.0,5.6,not recorded,0,13063.5,run AE (bb93219): T with the line gate beside its enable logic; insertion 548.3 ps; skew 66.7/57.8 ps; top mean -0.5/+1.0 ps; 76346 placed and 9924 delay cells; sign-off slack +27.4 ps
+14_clock_tree,crb_slice,signoff,79.8,0.0,12.8,32,0,3915.4,release 1.2: make signoff from a clean clone of bb93219; SIGNOFF PASS; 28 checks; 23773 placed and 1495 delay cells; overflow is gcell edges over the adjusted capacity at the last global route
+14_clock_tree,crb_top,signoff,27.4,0.0,3.5,203,0,12879.9,release 1.2: make signoff from a clean clone of bb93219; SIGNOFF PASS; 29 checks; 14 of 16 steps (clock skew and census targets failed on the release's targets); flat skew 66.7/57.8 ps; 392.96 mW; IR 2.4089/2.3244%; 76346 placed and 9924 delay cells
+14_clock_tree,crb_top,handoff,28.5,0.0,5.4,203,0,12879.9,make handoff and check-handoff in the release clone of bb93219; flat figures; 29 files; every read-back passes
