@@ -19,16 +19,23 @@ protocol models in ``model/`` and the layout runs, whose records are in
 Run status
 ----------
 
-Release 1.1 (commit 7ef564b) holds release 1.0's function and testbench and
-the recovered layout of both levels. Its ``make signoff`` from a clean clone
-rebuilt both levels and gave SIGNOFF PASS at both, with every own check
-passing, flat timing across both levels at setup +14.2 ps (SS) and hold
-+6.2 ps (FF) among them (run record "Cell recovery: delay cells and hold
-repair, and release 1.1"). Release 1.0 (commit 1c4c3ba) holds the paced
-posts of the read scheduler (a692718, case SP-10) and the clock gate sizes
-of the top's layout, and its ``make signoff`` from a clean clone passed in
-the same way (run record "Closure: throughput at every seed, the post rate,
-and release 1.0"). All twelve runs of the top's testbench pass in both
+Release 1.2 (commit bb93219) holds release 1.1's RTL, function and
+testbench and rebuilds the clock trees of both levels. Its ``make signoff``
+from a clean clone rebuilt both levels and gave SIGNOFF PASS at both, with
+flat timing across both levels at setup +28.5 ps (SS) and hold +5.4 ps (FF)
+among its own checks. Two own checks fail on the release's own targets, not
+on the specification: flat skew of 66.7 ps at SS and 57.8 ps at FF against
+aims of 65 and 55 ps (the specification's limit is 100 ps), and the census
+targets (1,495 delay cells in the slice against release 1.1's 1,405, the
+top's power 0.5 mW above release 1.1's and its VSS drop 0.004 points over
+2.32%); ``tb/pending`` lists them (run record "Clock trees of both levels,
+and release 1.2"). Release 1.1 (commit 7ef564b) holds the recovered layout
+of both levels, and its ``make signoff`` from a clean clone passed at both
+levels with every own check passing (run record "Cell recovery: delay cells
+and hold repair, and release 1.1"). Release 1.0 (commit 1c4c3ba) holds the
+paced posts of the read scheduler (a692718, case SP-10) and passed in the
+same way (run record "Closure: throughput at every seed, the post rate, and
+release 1.0"). All twelve runs of the top's testbench pass in all three
 releases' sign-off runs on the RTL and on both netlists. Every unit bench
 passes except the tag pool's, which is a listed miss (testbench notes,
 section Unit testbenches).

@@ -8,17 +8,18 @@ partition ``crb_slice`` inside. It runs on ``core_clk`` alone at 1.0 GHz. The
 outline was fixed at RTL freeze (see the Cymophane-CRB plan, section
 Floorplan).
 
-Both levels pass the sign-off command on the layout of release 1.1 (run
-record "Cell recovery: delay cells and hold repair, and release 1.1",
-release run of commit 7ef564b), and flat timing across both levels meets in
-both modes at SS and FF. The register files and the top's memories have
-typical timing views only, so timing and power figures that rest on them are
-estimates. Figures marked "release run" come from that run, and figures
-marked "hand-off run" from ``make handoff`` and ``make check-handoff`` in the
-same clone of 7ef564b, which read the views of that layout back (29 files, a
-manifest naming 7ef564b with a clean tree, every read-back passing). Release
-1.0 (1c4c3ba) had the same ports, budgets, outline and supplies; its own
-figures stand in its run record, "Closure: throughput at every seed, the post
+Both levels pass the sign-off command on the layout of release 1.2 (run
+record "Clock trees of both levels, and release 1.2", release run of commit
+bb93219), and flat timing across both levels meets in both modes at SS and
+FF. The register files and the top's memories have typical timing views only,
+so timing and power figures that rest on them are estimates. Figures marked
+"release run" come from that run, and figures marked "hand-off run" from
+``make handoff`` and ``make check-handoff`` in the same clone of bb93219,
+which read the views of that layout back (29 files, a manifest naming
+bb93219 with a clean tree, every read-back passing). Releases 1.1 (7ef564b)
+and 1.0 (1c4c3ba) had the same ports, budgets, outline and supplies; their
+own figures stand in their run records, "Cell recovery: delay cells and hold
+repair, and release 1.1" and "Closure: throughput at every seed, the post
 rate, and release 1.0".
 
 Top ports
@@ -192,14 +193,14 @@ drive them.
 Clock
 -----
 
-``core_clk`` enters at the west edge and is the only clock. The top's tree
-is balanced to the slices' own registers, since each slice clock pin carries
-the insertion delay of the slice's timing view. The constraints set an
-uncertainty of 30 ps for setup and 8 ps for hold, and derate cells and wires
-by 5% early and late.
+``core_clk`` enters at the west edge and is the only clock. Each level has
+one tree on RVT buffers up to BUFx24. The top's tree is balanced to the
+slices' own registers, since each slice clock pin carries the insertion delay
+of the slice's timing view. The constraints set an uncertainty of 30 ps for
+setup and 8 ps for hold, and derate cells and wires by 5% early and late.
 
-.. list-table:: Clock at the top's pin (flat timing, hand-off run, equal to
-   the release run)
+.. list-table:: Clock at the top's pin (flat timing in the release run of
+   bb93219; pin capacitance from the hand-off run)
    :header-rows: 1
 
    * - figure
@@ -207,40 +208,43 @@ by 5% early and late.
      - FF
    * - insertion from ``core_clk`` to the registers and memories, min to max
        (ps)
-     - 584.8 to 671.6
-     - 314.3 to 381.4
+     - 524.0 to 590.7
+     - 303.2 to 360.9
    * - mean insertion (ps)
-     - 636.5
-     - 345.5
+     - 548.3
+     - 322.4
    * - skew across both levels (ps), limit 100
-     - 86.8
-     - 67.1
+     - 66.7
+     - 57.8
+   * - mean of the top's own registers and memories (ps)
+     - 547.8
+     - 323.4
    * - insertion at the slice clock pins (ps)
-     - 340.5 to 360.9
-     - 181.8 to 208.6
-   * - insertion inside a slice, pin to registers (ps)
-     - 292.1 to 309.3
-     - 155.6 to 169.7
+     - 287.4 to 306.9
+     - 171.7 to 192.2
+   * - insertion inside a slice, pin to registers and register files (ps)
+     - 240.8 to 262.2
+     - 130.3 to 150.6
    * - ``core_clk`` pin capacitance in the top's timing view (fF)
-     - 1.21 to 1.52
-     - 1.43 to 1.74
+     - 1.67 to 2.27
+     - 2.10 to 2.70
 
-The top's own registers see the clock earlier than the slices' registers:
-their mean is 621.1 ps at SS and 335.6 ps at FF, against 641.6 to 659.0 ps
-and 343.2 to 368.9 ps for the four slices. The port budgets in the per-mode
-SDC count from the register nearest the top's own mean, as sign-off counts
-them. Flat timing counts them from the mean over both levels, 15 ps later at
-SS and 10 ps later at FF, and the layout meets both.
+The top's own registers and memories see the clock within 1 ps of the mean
+over both levels (0.5 ps before it at SS, 1.0 ps after it at FF), so the port
+budgets in the per-mode SDC, which count from the register nearest the top's
+own mean as sign-off counts them, lie within 1 ps of those that flat timing
+counts from the mean over both levels.
 
 The port budgets count from the mean insertion, so at the pins the top's
-timing view shows a clock-to-output of 683 to 866 ps at SS and 363 to 458 ps
-at FF, and a hold requirement at the inputs of up to 484 ps at SS and 254 ps
-at FF. The view's minimum period is 985.8 ps at SS (hand-off run).
+timing view shows a clock-to-output of 601 to 804 ps at SS and 351 to 472 ps
+at FF, and a hold requirement at the inputs of up to 455 ps at SS and 266 ps
+at FF. The view's minimum period is 968.9 ps at SS. The root of the tree is
+now a BUFx24, so ``core_clk`` loads the chip's clock driver with 2.27 fF at
+SS against 1.52 fF in release 1.1 (hand-off run).
 
-Release 1.1's tree is that of the cell recovery. Against release 1.0 the
-skew across both levels rose from 70.5 to 86.8 ps at SS and from 57.0 to
-67.1 ps at FF, and the insertion at the registers runs 584.8 to 671.6 ps at
-SS against 600.0 to 670.5 ps.
+Against release 1.1 the mean insertion fell from 636.5 to 548.3 ps at SS and
+from 345.5 to 322.4 ps at FF, and the skew across both levels from 86.8 to
+66.7 ps at SS and from 67.1 to 57.8 ps at FF.
 
 Reset
 -----
@@ -298,12 +302,12 @@ shift.
 In the routed slice the 6,299 scan flops form 11 chains of 394 and 5 of 393.
 The five chains of 393 (0, 3, 6, 9 and 12) invert the data between the
 slice's ``scan_in`` and ``scan_out``, and the others do not. At the top each
-chain holds 2,775 to 2,781 flops: 141 or 142 in the west region, 393 or 394 in
-each slice, and 1,062 or 1,063 on the way back, with a lockup latch at each of
+chain holds 2,775 to 2,781 flops: 129 in the west region, 393 or 394 in each
+slice, and 1,074 to 1,076 on the way back, with a lockup latch at each of
 its five segment boundaries (release run).
 
 Shift is timed by the ``shift`` SDC at 10 ns. Flat timing gives a setup slack
-of 4,441.4 ps at SS and a hold slack of 6.2 ps at FF in ``shift`` (hand-off
+of 4,578.5 ps at SS and a hold slack of 5.4 ps at FF in ``shift`` (hand-off
 run). The timing views are written in ``func``, where ``scan_en`` is held at 0,
 so ``scan_en`` has no check in them and scan paths must be timed with the
 netlist, the SPEF and the ``shift`` SDC.
@@ -329,7 +333,7 @@ at the top, since the two drops add.
    * - figure
      - value
    * - block power on the sustained workload
-     - 392.5 mW (release 1.0: 393.5 mW). Sign-off counts 352.3 mW of it in
+     - 392.96 mW (release 1.1: 392.46 mW). Sign-off counts 352.3 mW of it in
        the top's macros, its seven memories and the four slices as their
        views give them. The slice's own sign-off reads 81.0 mW, 73.6 mW of
        it in its register files. The memories' power includes the
@@ -337,8 +341,8 @@ at the top, since the two drops add.
    * - drop inside a slice, VDD / VSS (limit 0.5%)
      - 0.31% / 0.29%
    * - drop at the top, VDD / VSS (limit 2.5%)
-     - 2.41% / 2.32% (2.4086% / 2.3160%, against release 1.0's 2.4064% /
-       2.3156%)
+     - 2.41% / 2.32% (2.4089% / 2.3244%, against release 1.1's 2.4086% /
+       2.3160%)
 
 The power rests on the memories' typical views and is an estimate.
 
@@ -363,8 +367,8 @@ Known limits
   specification, section Throughput and latency). With it the sustained
   workload reaches 64.0000 bytes per cycle on ``cpl_`` and ``rel_`` at seeds
   1 to 15, with no cycle lost on ``cpl_`` (RTL of a692718, whose function
-  releases 1.0 and 1.1 carry unchanged). Release 1.0's run gave the same at
-  seeds 1 to 5; release 1.1's sign-off runs seed 1 and reads 64 bytes per
+  releases 1.0 to 1.2 carry unchanged). Release 1.0's run gave the same at
+  seeds 1 to 5; release 1.2's sign-off runs seed 1 and reads 64 bytes per
   cycle in and out with no idle completion cycle.
 - At full link load the block needs the traffic spread over the four slices,
   since one slice holds 128 of the 512 reorder lines.

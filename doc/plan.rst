@@ -670,54 +670,107 @@ row first.
 Clock tree
 ----------
 
-Each level has one tree on RVT buffers. The slice's clock pin lies near the
-middle of its south edge (x of about 114, 210, 306 and 402 um at the top). The
-top's tree starts at the west pin and takes each slice clock pin as a sink
-that carries the insertion delay of the slice's timing view, so the top's
-registers are balanced to the slices' own registers rather than to their
-clock pins. The memories' clock pins are sinks of the same tree. Hung on the
-nearest register leaf after the build, they were clocked 80 to 130 ps after
-the registers' mean, against about 45 ps as sinks. Flat skew across both
-levels is at most 100 ps and is measured by our own script, since the
-sign-off command counts only the top's own registers.
+Each level has one tree for ``core_clk`` on RVT buffers, BUFx4 to BUFx24,
+with a BUFx24 at the root. Data repair may not use the RVT buffers. Clock
+nets are routed on M4 to M7 at the top and M4 to M6 in the slice, and the
+tree is sized with M5's resistance, since the upper levels run there. The
+tree builder puts its default non-default rule on the upper half of the
+levels. The slice's clock pin lies near the middle of its south
+edge (x of about 114, 210, 306 and 402 um at the top). The top's tree starts
+at the west pin and takes each slice clock pin as a sink that carries the
+insertion delay of the slice's timing view, so the top's registers are
+balanced to the slices' own registers rather than to their clock pins. The
+memories' clock pins are sinks of the same tree. Hung on the nearest register
+leaf after the build, they were clocked 80 to 130 ps after the registers'
+mean, against about 45 ps as sinks.
 
-The port budgets count from the mean clock arrival at the registers. Sign-off
-sees each slice as a macro and takes the mean over the top's own registers,
-while flat timing takes it over the registers of both levels. The top's tree
-leaves its own registers before the slices' registers: in the release run of
-e442650 the top's mean was 620.6 ps at SS and each slice's 641.7 to 659.0 ps,
-so the mean over both levels lay 15.4 ps later at SS and 9.9 ps later at FF
-than the top's (late arrivals, clock skew step). Flat timing then missed
-``rel_ready``'s setup by 4.3 ps and the hold of ``rq_rd_hdr`` outputs by
-2.3 ps, which sign-off had passed. From 7ef564b the top's repair on the
-extracted routes times the inputs' setup 16 ps and the outputs' hold 10 ps
-later than sign-off does, and takes out hold cells that stand on a setup
-miss where every path through them holds more than the cell's delay and the
-margin (run record "Cell recovery: delay cells and hold repair, and release
-1.1"). A tree that balanced the top's registers to the slices' mean would
-close the gap at its cause. It would rebuild the top from the tree on and has
-not been tried.
+Before the tree is built, each of the top's 47 clock gates moves to the
+centre of the registers that it clocks. The placer leaves a gate beside its
+enable logic, up to 190 um away, and the gated branch then runs back across
+the strip. One gate stays: the line gate, whose enable comes from the tag
+table's read data. The script finds it as the gate whose enable lies in the
+fan-out of a memory output. That path has a memory's 240 ps clock-to-output
+and seven levels of logic, and it cannot also cross the strip. With every
+gate moved, sign-off missed setup on it by 0.2 ps.
+
+The least insertion that the floorplan allows follows from two parts. The
+west pin sits at y = 118.4 um, and the farthest slice pin (``u_slice3``) lies
+about 400 um east and 25 um south of it. A BUFx24 or BUFx16f that drives
+about 100 um of M5 and the next buffer takes 50 to 60 ps at SS (37 to 57 ps
+in the cell and 5 to 16 ps in the wire in the release build), so the trunk
+needs the root and four more levels, about 260 ps, and the nearer pins are
+delayed to match it. Inside a slice, 6,299 flops and 10 register files in
+leaves of at most 24 make about 263 leaves. A BUFx16f or BUFx24 drives 10 to
+12 of them at about 45 ps, so the slice needs the root, two levels and the
+leaves, or about 200 ps, plus about 25 ps where a clock gate stands in the
+path. The least flat insertion is therefore about 480 ps at SS. Release 1.2
+reaches 548.3 ps.
+
+.. list-table:: The trees at SS, flat (``make clock-tables``)
+   :header-rows: 1
+
+   * - path
+     - release 1.1 (7ef564b)
+     - release 1.2
+   * - ``core_clk`` to the slice pins
+     - 6 levels of BUFx12 and BUFx8, 340.5 to 360.9 ps
+     - 5 levels up to BUFx24, 287.4 to 306.9 ps
+   * - ``core_clk`` to the top's registers
+     - 11 to 13 levels, 584.8 to 671.6 ps, gates at level 7 to 12
+     - 8 to 10 levels, 524.0 to 590.7 ps, gates at level 6 to 9
+   * - ``core_clk`` to the top's memories
+     - 12 to 13 levels, 600.1 to 626.6 ps
+     - 9 levels, 533.1 to 549.0 ps
+   * - slice pin to the slice's registers and register files
+     - 4 to 6 levels, 292.1 to 309.3 ps
+     - 4 to 5 levels, 240.8 to 262.2 ps
+   * - mean over every register and memory of both levels
+     - 636.5 ps
+     - 548.3 ps
+   * - mean of the top's own registers and memories against it
+     - 15.4 ps early (9.9 ps at FF)
+     - 0.5 ps early (1.0 ps late at FF)
+
+The port budgets count from the mean clock arrival at the registers.
+Sign-off sees each slice as a macro and takes the mean over the top's own
+registers, while flat timing takes it over the registers of both levels. In
+release 1.1 the two lay 15.4 ps apart at SS, and the top's repair on the
+extracted routes timed the ports with measured offsets. In release 1.2 they
+lie within 1 ps at both corners, and the offsets are gone.
 
 Once the tree stands, the scan chains are put in clock order. Each run of a
 chain between ports, lockup latches and slices keeps its flops, and they are
 regrouped by the leaf that clocks them, so that a shift path, which has no
 logic, mostly starts and ends on one leaf (see Delay cells and hold repair).
 
-.. list-table:: Skew budget
+Flat skew across both levels is at most 100 ps by the specification, and
+this release aims at 65 ps at SS and 55 ps at FF. Our own script measures it,
+since the sign-off command counts only the top's own registers.
+
+.. list-table:: Skew budget at SS, with the parts measured on release 1.2
    :header-rows: 1
 
    * - part
-     - ps
-   * - skew inside a slice (bound of the slice's tree)
-     - 30
-   * - top registers and the four slice sinks (bound of the top's tree)
-     - 40
-   * - slice timing view against each instance's extracted tree
-     - 10
-   * - corner and OCV difference in the flat measurement
+     - budget (ps)
+     - release 1.2 (ps)
+   * - spread inside a slice (the tree's bound is 30 ps)
      - 20
+     - 17.4
+   * - spread of the slices' means against each other
+     - 15
+     - 21.4
+   * - the top's registers outside the slices' span, early and late
+     - 30
+     - 27.9
    * - total
-     - 100
+     - 65
+     - 66.7
+
+The slices' span runs from 528.2 to 567.0 ps at SS. The top's registers
+reach 4.2 ps before it (16 lockup latches and 18 ungated registers) and
+23.7 ps after it (the registers behind the spread gate, whose 512 registers
+run along the whole strip and which heads the latest branch). The release misses the aim by 1.7 ps at SS
+and 2.8 ps at FF (57.8 ps), and ``tb/pending`` lists it.
 
 Vt policy
 ---------
@@ -1469,21 +1522,23 @@ Risks
 - With 256 tags, 64-byte reads run at 39.59 bytes a cycle on ``cpl_`` at the
   workload's round trip (``tags`` run). At 64-byte reads the two tag table
   banks also run at full port load.
-- The top synthesizes to 51,759 cells in release 1.1, 2,241 under the size
+- The top synthesizes to 51,844 cells in release 1.2, 2,156 under the size
   check's bound of 54,000, so its RTL has little room to grow.
 - The slice's routed cells, taps and memories fill 58.4% of its core in
   release 1.1 (60.4% in release 1.0) against the 54% of the frozen netlist,
   so the outline has some room for later growth. A larger slice would widen
   the slices to keep the die near 2 to 1.
-- Flat timing counts the port budgets from a mean 10 to 16 ps later than
-  sign-off's, since the top's tree leaves its own registers before the
-  slices'. The layout repairs to flat timing's budgets with measured
-  offsets, which a change of the tree or the slice would have to measure
-  again.
+- The routed clock skew moves by more than the trees differ: two trials
+  with the same kind of tree read 57.7 and 70.5 ps at SS. Release 1.2 reads
+  66.7 ps against its aim of 65 ps, with the spread gate's strip-wide branch
+  latest, and the specification's 100 ps leaves 33 ps.
+- The top's own registers meet the mean over both levels within 1 ps, so the
+  paths from slice outputs to the top's registers take about 1,400 delay
+  cells that release 1.1's earlier registers did not need.
 - The latency has one cycle of margin, and only if the slice announces a beat
   in the cycle of its fold.
 - The top's IR share depends on the chip's bump pitch, which the integration
-  notes state as an assumption. The top's sign-off IR reads 2.41% against
-  its 2.5% share in release 1.1, as in release 1.0 (run record "Cell
-  recovery: delay cells and hold repair, and release 1.1"), so little margin
-  is left.
+  notes state as an assumption. The top's sign-off IR reads 2.41% (VDD) and
+  2.32% (VSS) against its 2.5% share in release 1.2, as in releases 1.0 and
+  1.1 (run record "Clock trees of both levels, and release 1.2"), so little
+  margin is left.
