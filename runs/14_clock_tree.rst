@@ -378,8 +378,8 @@ the delay cells in the routed database.
 
 The shorter tree halved the input ports' delay cells at the top, since the 5% derate acts on the whole insertion
 of a port path. The top's registers now meet the slices' mean instead of leading it by 15 to 20 ps, so the paths
-from slice outputs to the top's registers, which held with room in release 1.1, took 1,436 delay cells, and the
-output ports took more for the same reason.
+from slice outputs to the top's registers, which held with room in release 1.1, took 1,436 delay cells. The output
+ports took 368 against 290.
 
 What was not run
 ~~~~~~~~~~~~~~~~
