@@ -35,9 +35,10 @@ Every level of both trees was a BUFx12 or smaller that drove two to four buffers
 took 6 levels to the slice pins and up to 13 to its registers, the slice 6 from its pin. Two causes set the top's
 registers early or late against the slices':
 
-- the top's 47 clock gates stood beside their enable logic, up to 190 um from the registers they clock. The
-  latest 512 registers (``u_line_gate``, 641.6 to 671.6 ps) hung behind a gate at x = 73 um whose registers ran
-  from x = 71 to 428 um, and the splitter's gates in the west column ended 25 ps before the rest;
+- the placer leaves the top's 47 clock gates beside their enable logic, up to 190 um from the registers they
+  clock (placement of run R), and the latest 512 registers (``u_line_gate``, 641.6 to 671.6 ps) hung behind a
+  gate whose registers run from x = 71 to 428 um, while the splitter's gated registers in the west column ended 4
+  to 14 ps before the top's mean;
 - at the slew that the top delivers, the slice's timing view gave a clock tree path of 265.2 to 294.4 ps at SS
   (its minimum and maximum), while the flat insertion from each pin was 292.1 to 309.3 ps, 15 ps over the view's
   maximum, and the tree builder was free to spend 40 ps of skew on timing.
@@ -47,8 +48,10 @@ The plan's section "Clock tree" derives the least insertion that the floorplan a
 Runs
 ----
 
-Each run below changed the flow from the one it names. Figures are the flow's own last report (setup at SS with
-the clock gates' 20 ps of extra uncertainty), the flat clock skew step on the routed levels, and the kinds census.
+Each run below changed the flow from the one it names. Figures are the flow's own last report on the extracted
+routes (setup at SS, with sign-off's constraints), the flat clock skew step on the routed levels, and the kinds
+census. On the line gate's enable the flow's report read 9.7 ps below sign-off's in run T (-9.9 against -0.21 ps)
+and on the top's worst path 2.0 ps above it in run AE (+29.4 against +27.4 ps).
 
 .. list-table:: Slice trials
    :header-rows: 1
