@@ -252,8 +252,8 @@ Sign-off read the slice at setup +79.8 ps (SS) and hold +12.8 ps (FF), 81.0 mW a
 and a drop of 2.4089% and 2.3244%. Against release 1.1 the top's clock tree takes 0.37 mW less and its
 combinational logic 0.89 mW more: setup repair rebuilt 1,371 cells (601 in release 1.1) and placed 10,276 repair
 buffers (9,262). The worst VSS drop stands at the same ring context memory in the west column, 16.3 mV against
-16.2 mV. No run of this release aimed at the power or the drop; runs T and X read within 0.1 mW of the release layout
-(section Power and drop of other trials). The top's
+16.2 mV. Five layouts of this release's trees read the top's own share at 68.81 to 69.35 mW against release 1.1's
+68.43 mW (section Power and drop of other trials). No run aimed at the drop. The top's
 testbench, coverage and mutant figures equal release 1.1's.
 
 .. list-table:: Targets of the job in the release run
@@ -393,17 +393,35 @@ u_merge.g_queue\[4\].u_gate.u_icg_2 not found)". The net is one of the gate copi
 and the check could not match it between the layout and the parasitics. The cause was not traced further; a flow
 that copies gates must first pass this check, and no copy reached the release.
 
-The same check on runs T and X, and on the release layout, in folders without the slice's own sign-off run, counts
-each slice by its timing view alone. There it read the top at 68.94 mW (run T), 68.89 mW (run X) and 68.89 mW (the
-release layout), so these three layouts differ by less than 0.1 mW, and each would read about 393.0 mW with the
-slices' 81.02 mW from their own run, over the target of 392.5 mW. The drop in those folders (2.31 to 2.32% on both
-rails in every run) leaves out the slices' currents and is not comparable with the release run's.
+The same check on the release layout and on four other layouts of this release's trees, in folders without the
+slice's own sign-off run, counts each slice by its timing view alone, so it reads the top's own share. Release
+1.1's share, from its release run, was 68.43 mW (392.46 mW less four slices of 81.01 mW), and the target of
+392.5 mW allows 68.43 mW with release 1.2's slices.
+
+.. list-table:: The top's own power on layouts of release 1.2's trees (sign-off power check)
+   :header-rows: 1
+
+   * - layout
+     - the top's share (mW)
+   * - run R: larger buffers, gates where the placer left them
+     - 69.35
+   * - run T: every gate at the centre of its registers
+     - 68.94
+   * - run X: the line gate at the register nearest its enable driver
+     - 68.89
+   * - release (run AE): the line gate beside its enable logic
+     - 68.89
+   * - AE with a setup margin of 5 ps in the stages before routing (flow setup -5.8 ps)
+     - 68.81
+
+Moving the gates to their registers saved 0.46 mW against run R, and a smaller setup margin 0.08 mW, which left
+setup short. No layout of the new trees reached release 1.1's 68.43 mW. The drop in those folders (2.31 to 2.32%
+on both rails in every run) leaves out the slices' currents and is not comparable with the release run's.
 
 What was not run
 ~~~~~~~~~~~~~~~~
 
-- No trial aimed at the top's power or IR drop. Runs T and X read within 0.1 mW of the release layout when all
-  three were read without the slice's own run, so the power miss does not rest on the release layout alone.
+- No trial aimed at the top's VSS drop, and the drop of the trial layouts was not read with the slices' currents.
 - ``rel_ready``'s tighter budget before routing was kept from release 1.1 and not tried without.
 - A trunk built by script, with its own buffers placed along the strip, was not tried: the tree builder's trunk
   reached the slice pins in 5 levels, one over the floorplan's least (the plan, section Clock tree).
