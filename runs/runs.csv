@@ -104,3 +104,4 @@ run,block,stage,setup_worst_slack_ps,setup_tns_ps,hold_worst_slack_ps,overflow,d
 14_clock_tree,crb_slice,signoff,79.8,0.0,12.8,32,0,3915.4,release 1.2: make signoff from a clean clone of bb93219; SIGNOFF PASS; 28 checks; 23773 placed and 1495 delay cells; overflow is gcell edges over the adjusted capacity at the last global route
 14_clock_tree,crb_top,signoff,27.4,0.0,3.5,203,0,12879.9,release 1.2: make signoff from a clean clone of bb93219; SIGNOFF PASS; 29 checks; 14 of 16 steps (clock skew and census targets failed on the release's targets); flat skew 66.7/57.8 ps; 392.96 mW; IR 2.4089/2.3244%; 76346 placed and 9924 delay cells
 14_clock_tree,crb_top,handoff,28.5,0.0,5.4,203,0,12879.9,make handoff and check-handoff in the release clone of bb93219; flat figures; 29 files; every read-back passes
+14_clock_tree,crb_top,6_final,-5.8,-5.8,4.7,not recorded,0,13051.4,power trial: AE with a setup margin of 5 ps before routing; the top's own power 68.81 mW in sign-off's power check (68.89 for AE read the same way); setup short
