@@ -273,6 +273,7 @@ module crb_slice (
   for (genvar m = 0; m < 8; m++) begin : gen_reorder
     crb_sram_rf128x64 u_reorder (
       .clk          (core_clk),
+      .test_enable  (scan_en),
       .write_enable (reorder_write),
       .write_addr   (reorder_write_line),
       .write_data   (reorder_write_data[64*m +: 64]),
@@ -285,6 +286,7 @@ module crb_slice (
   // BITMAP MEMORY
   crb_sram_rf64x64 u_bitmap_mem (
     .clk          (core_clk),
+    .test_enable  (scan_en),
     .write_enable (bitmap_write),
     .write_addr   (bitmap_write_slot),
     .write_data   (bitmap_write_data),
@@ -297,6 +299,7 @@ module crb_slice (
   // STATE MEMORY
   crb_sram_rf64x64 u_state_mem (
     .clk          (core_clk),
+    .test_enable  (scan_en),
     .write_enable (state_write),
     .write_addr   (state_write_slot),
     .write_data   (state_write_data),
