@@ -108,7 +108,7 @@ module crb_read_path #(
   );
 
   crb_tag_table u_tag_table (
-    .clk, .rst,
+    .clk, .rst, .scan_en,
     .write_valid(entry_valid), .write_tag(entry_tag), .write_data(entry_data),
     .bank_room,
     .read_valid(table_read_valid), .read_tag(table_read_tag), .read_data(table_read_data)

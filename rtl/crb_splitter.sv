@@ -464,14 +464,20 @@ module crb_splitter (
     end
   end
 
+  // The entry's spare bits are tied to zero, not registered.
+  logic [31:10] entry_fields;
+  logic [8:0]   entry_end;
+
   always_ff @(posedge clk) begin
     if (picked) begin
-      entry_tag  <= tag_index;
-      entry_data <= {2'b00, pick_slice, chosen.slot, line_next[pick_slice],
-                     chosen.first, chosen.first ? chosen.start[5:0] : chosen.desc_line[5:0],
-                     1'b0, chosen.end_less};
+      entry_tag    <= tag_index;
+      entry_fields <= {pick_slice, chosen.slot, line_next[pick_slice],
+                       chosen.first, chosen.first ? chosen.start[5:0] : chosen.desc_line[5:0]};
+      entry_end    <= chosen.end_less;
     end
   end
+
+  assign entry_data = {2'b00, entry_fields, 1'b0, entry_end};
 
   // HEADER QUEUE
   typedef struct packed {
@@ -563,7 +569,7 @@ module crb_splitter (
   logic [3:0]  out_last_enable_n;
   logic [3:0]  out_first_enable_n;
   logic [31:0] out_dw2_n;
-  logic [31:0] out_dw3_n;
+  logic [31:2] out_dw3_n;                 // address bits 1:0 are zero
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -587,13 +593,13 @@ module crb_splitter (
       out_last_enable_n  <= ~last_enable;
       out_first_enable_n <= ~first_enable;
       out_dw2_n          <= ~(four_dw ? address[63:32] : {address[31:2], 2'b00});
-      out_dw3_n          <= ~(four_dw ? {address[31:2], 2'b00} : 32'd0);
+      out_dw3_n          <= ~(four_dw ? address[31:2] : 30'd0);
     end
     accept_tag <= ~{out_tag_high_n, out_tag_n};
   end
 
   // Tag value = index + 256, so T9 is index bit 8 and T8 its complement.
-  assign rq_rd_hdr = ~{out_dw3_n, out_dw2_n,
+  assign rq_rd_hdr = ~{out_dw3_n, 2'b11, out_dw2_n,
                        out_requester_n, out_tag_n, out_last_enable_n, out_first_enable_n,
                        2'b11, out_four_dw_n, 5'b11111, out_tag_high_n, 3'b111, !out_tag_high_n,
                        9'h1ff, 2'b11, out_length_n};

@@ -2,6 +2,7 @@
 module crb_tag_table (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   // ALLOCATION WRITE
   input  logic                  write_valid,
@@ -28,11 +29,14 @@ module crb_tag_table (
 
   logic [1:0]       buffer_valid [2];    // entry 0 is the older
   logic [1:0][7:0]  buffer_addr  [2];
-  logic [1:0][33:0] buffer_data  [2];
+  logic [1:0][30:0] buffer_data  [2];    // entries without their spare bits
   logic [33:0]      bank_read_data [2];
   logic             hit_q;
-  logic [33:0]      hit_data_q;
+  logic [30:0]      hit_data_q;
+  logic [30:0]      write_fields;
   logic             read_bank_q;
+
+  assign write_fields = {write_data[31:10], write_data[8:0]};
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic       lookup;
@@ -58,12 +62,13 @@ module crb_tag_table (
     assign sram_enable     = lookup || drain || direct;
     assign sram_write      = !lookup;
     assign sram_addr       = lookup ? read_tag[8:1] : (drain ? buffer_addr[b][0] : write_tag[8:1]);
-    assign sram_write_data = drain ? buffer_data[b][0] : write_data;
+    assign sram_write_data = drain ? {2'b00, buffer_data[b][0][30:9], 1'b0, buffer_data[b][0][8:0]} : write_data;
 
     crb_sram_256x34 u_bank (
       .clk,
       .enable(sram_enable),
       .write_enable(sram_write),
+      .test_enable(scan_en),
       .addr(sram_addr),
       .write_data(sram_write_data),
       .read_data(bank_read_data[b])
@@ -85,14 +90,14 @@ module crb_tag_table (
     always_ff @(posedge clk) begin
       if (drain) begin
         buffer_addr[b][0] <= buffer_valid[b][1] ? buffer_addr[b][1] : write_tag[8:1];
-        buffer_data[b][0] <= buffer_valid[b][1] ? buffer_data[b][1] : write_data;
+        buffer_data[b][0] <= buffer_valid[b][1] ? buffer_data[b][1] : write_fields;
       end else if (push && !buffer_valid[b][0]) begin
         buffer_addr[b][0] <= write_tag[8:1];
-        buffer_data[b][0] <= write_data;
+        buffer_data[b][0] <= write_fields;
       end
       if (push && (drain ? buffer_valid[b][1] : buffer_valid[b][0])) begin
         buffer_addr[b][1] <= write_tag[8:1];
-        buffer_data[b][1] <= write_data;
+        buffer_data[b][1] <= write_fields;
       end
     end
 
@@ -107,7 +112,7 @@ module crb_tag_table (
   logic        hit_new;
   logic [1:0]  search_valid;
   logic [1:0][7:0]  search_addr;
-  logic [1:0][33:0] search_data;
+  logic [1:0][30:0] search_data;
 
   assign search_valid = buffer_valid[read_tag[0]];
   assign search_addr  = buffer_addr[read_tag[0]];
@@ -123,6 +128,6 @@ module crb_tag_table (
     end
   end
 
-  assign read_data = hit_q ? hit_data_q : bank_read_data[read_bank_q];
+  assign read_data = hit_q ? {2'b00, hit_data_q[30:9], 1'b0, hit_data_q[8:0]} : bank_read_data[read_bank_q];
 
 endmodule

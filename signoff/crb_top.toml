@@ -70,9 +70,9 @@ names = [
     "rq_rd_hdr[8]", "rq_rd_hdr[9]", "rq_rd_hdr[10]", "rq_rd_hdr[11]", "rq_rd_hdr[12]", "rq_rd_hdr[13]",
     "rq_rd_hdr[14]", "rq_rd_hdr[15]", "rq_rd_hdr[16]", "rq_rd_hdr[17]", "rq_rd_hdr[18]", "rq_rd_hdr[20]",
     "rq_rd_hdr[21]", "rq_rd_hdr[22]", "rq_rd_hdr[24]", "rq_rd_hdr[25]", "rq_rd_hdr[26]", "rq_rd_hdr[27]",
-    "rq_rd_hdr[28]", "rq_rd_hdr[30]", "rq_rd_hdr[31]"
+    "rq_rd_hdr[28]", "rq_rd_hdr[30]", "rq_rd_hdr[31]", "rq_rd_hdr[96]", "rq_rd_hdr[97]"
 ]
-reason = "a read is at most 512 bytes, so Length[9:8] is zero, and Fmt[2:1], Type, TC, Attr, TH, TD, EP and AT are zero in every memory read header (the specification's Memory read header table)"
+reason = "a read is at most 512 bytes, so Length[9:8] is zero, Fmt[2:1], Type, TC, Attr, TH, TD, EP and AT are zero in every memory read header, and the fourth dword holds either the dword-aligned low address or zero, so its bits 1:0 are zero (the specification's Memory read header table)"
 
 [[allow]]
 what = "constant_output"
