@@ -4,6 +4,45 @@ source flow/margins.tcl
 load_stage 3_place
 set_dont_use $layout_dont_use
 
+# CLOCK GATES
+# The placer puts each gate beside its enable logic, which can be far from the sinks that it clocks, and the gated
+# branch then runs back. Each gate moves to the centre of its sinks, and a memory's gate beside the memory's clock
+# pin. A gate whose enable comes from a memory's read data stays beside its enable logic, since that path has no time
+# for the wire.
+proc place_clock_gates {} {
+    set memory_outputs [get_pins -of_objects [get_cells -hierarchical -filter "is_memory"] -filter "direction == output"]
+    set late_enables [get_cells -of_objects [get_pins [get_fanout -from $memory_outputs -endpoints_only -flat] \
+        -filter "lib_pin_name == ENA"]]
+    puts "clock gates that stay beside their enable logic: [lmap inst $late_enables { get_full_name $inst }]"
+    set moved 0
+    foreach inst [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+        if {[get_full_name $inst] in [lmap gate $late_enables { get_full_name $gate }]} {
+            continue
+        }
+        set gate [[ord::get_db_block] findInst [get_full_name $inst]]
+        set sum_x 0
+        set sum_y 0
+        set registers 0
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set box [[$iterm getInst] getBBox]
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    set box [$iterm getBBox]
+                }
+                set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+                set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+                incr registers
+            }
+        }
+        if {$registers > 0} {
+            $gate setLocation [expr {$sum_x / $registers}] [expr {$sum_y / $registers}]
+            incr moved
+        }
+    }
+    puts "clock gates moved to their registers: $moved"
+    detailed_placement
+}
+
 # CLOCK TREE
 # The register files stay on the tree: the builder balances their clock pins with the flops' (see the run records).
 # Options of the tree builder's own come from the hooks file, by level.

@@ -1,3 +1,7 @@
+# CLOCK GATES
+# Each register file port has its own gate, which goes beside the port's clock pin.
+place_clock_gates
+
 # TREE
 # One tree for core_clk on RVT buffers, which data repair may not use. The top balances its own registers to the
 # mean insertion of this tree, so the tree's skew is bounded (tree_options).
