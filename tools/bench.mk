@@ -48,12 +48,14 @@ reset-x-fixed:
 	@grep -q '^BENCH PASS' $(BENCH_BUILD)/reset_x_fixed.log
 
 # MEMORY CLOCK GATES
-# The gated memory wrappers alone against a reference memory: a macro clock edge in exactly the cycles whose enable or
-# test enable is high. memory-gate-open runs the same bench on copies whose gates are held open, and passes only if
-# the bench fails there.
+# The gated memory wrappers alone against reference memories: an edge at each macro clock pin in exactly the cycles
+# whose port enable or test enable is high. memory-gate-open runs the same bench on copies whose gates (every gate of
+# all five wrappers) are held open, and passes only if the bench fails there.
 MEMORY_GATE_BENCH = tests/memory_gate/crb_memory_gate_tb.sv
 MEMORY_GATE_RTL   = rtl/models/ICGx1_ASAP7_75t_R.sv rtl/models/fakeram7_64x28.sv rtl/models/fakeram7_64x256.sv \
-                    rtl/crb_clock_gate.sv rtl/crb_sram_64x28.sv rtl/crb_sram_64x256.sv
+                    rtl/models/fakeram7_256x34.sv rtl/models/fakeregfile_128x64.sv rtl/models/fakeregfile_64x64.sv \
+                    rtl/crb_clock_gate.sv rtl/crb_sram_64x28.sv rtl/crb_sram_64x256.sv rtl/crb_sram_256x34.sv \
+                    rtl/crb_sram_rf128x64.sv rtl/crb_sram_rf64x64.sv
 
 memory-gate:
 	@mkdir -p $(BENCH_BUILD)
@@ -63,8 +65,8 @@ memory-gate:
 
 memory-gate-open:
 	@mkdir -p $(BENCH_BUILD)/memory_gate_open
-	for size in 64x28 64x256; do \
-	    sed 's/\.enable      (enable),/.enable      (1'"'"'b1),/' rtl/crb_sram_$$size.sv \
+	for size in 64x28 64x256 256x34 rf128x64 rf64x64; do \
+	    sed 's/\.enable      (\(read_\|write_\)\{0,1\}enable),/.enable      (1'"'"'b1),/' rtl/crb_sram_$$size.sv \
 	        > $(BENCH_BUILD)/memory_gate_open/crb_sram_$$size.sv; \
 	done
 	$(SIM) sim --threads 1 --top crb_memory_gate_tb \
