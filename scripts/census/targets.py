@@ -7,12 +7,22 @@ import sys
 from pathlib import Path
 
 
+# Each census figure: the table that holds it and the line that gives it.
+CENSUS_FIGURES = {
+    "placed cells": ("kinds", r"^placed cells\s+(\d+)\s"),
+    "delay cells": ("kinds", r"^delay cells \(hold cells, other HB\)\s+(\d+)\s*$"),
+    "registers holding a constant": ("units", r"^registers holding a constant: (\d+)\s*$"),
+}
+
+
 def census_figure(census_dir, level, figure):
-    table = Path(census_dir) / f"kinds_{level}.txt"
+    if figure not in CENSUS_FIGURES:
+        raise ValueError(f"unknown census figure {figure}")
+    kind, label = CENSUS_FIGURES[figure]
+    table = Path(census_dir) / f"{kind}_{level}.txt"
     if not table.is_file():
         raise ValueError(f"missing census table {table}")
-    label = {"placed cells": r"^placed cells\s+(\d+)\s", "delay cells": r"^delay cells \(hold cells, other HB\)\s+(\d+)\s*$"}
-    pattern = re.compile(label[figure])
+    pattern = re.compile(label)
     for line in table.read_text().splitlines():
         match = pattern.match(line)
         if match:

@@ -122,6 +122,294 @@ proc feeding {inst} {
     return $units
 }
 
+# HELD CONSTANTS
+# A register holds a constant under an enable when, whenever it loads, it loads the same value c and otherwise keeps
+# its own: D = f(x, Q) with f(x, Q) either Q or c for every assignment x of the other inputs of its data cone. It is
+# a tie cell after its first load. The rule reads the cone of the D pin through logic cells only, at most
+# $held_depth cells deep, stopping at registers, clock gates, input ports, memories and slices (free inputs) and at
+# tie cells (constants), and evaluates it exhaustively from the cells' Liberty functions as truth tables of at most
+# $held_inputs inputs, the register's own state among them: first the cone pruned to the cells that lead to the
+# state or to a constant, then the whole cone from one cell deep to the limit. QN is the inverted state and Q the
+# state itself. A scan flop is read in function mode (SE = 0), in which it loads D; its SI and SE cones are not
+# read. A register counts when D depends on its state and D = c wherever the state is c, for c = 0 or 1 (both for
+# one that never loads). Once found, a register stands as its constant in the cones of the others, round after
+# round, so that its copies count too: those that hold it under an enable, and those that load it every clock (a
+# register behind a clock gate, whose enable is on its clock, is one of these). Nets cut at the depth limit and the
+# outputs of pruned cells stand as free inputs, so every register listed does hold its constant once the registers
+# that feed it have loaded theirs. The rule misses a register whose feedback or constant lies deeper than the limit,
+# one whose cone takes more inputs even pruned (counted as undecided when its own state is in the cone) or whose
+# constant shows only through ties between pruned cells in a cone too wide to read whole, and one whose value is
+# fixed only by the states that the design reaches: a constant kept by a loop of several registers, a reset value
+# kept by an enable that never rises, inputs or encodings that never occur.
+set held_depth  6
+set held_inputs 20
+
+# Per master, each output pin's Liberty function as an expression on truth tables, or none.
+proc cell_functions {master} {
+    if {[dict exists $::functions $master]} {
+        return [dict get $::functions $master]
+    }
+    set result {}
+    set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$lib_cell ne ""} {
+        foreach lib_pin [get_lib_pins -of_objects $lib_cell] {
+            set function [get_property $lib_pin function]
+            if {[get_property $lib_pin direction] ne "output" || $function eq ""} continue
+            if {![regexp {^[A-Za-z0-9_!*+^() ]+$} $function]} {
+                error "$master/[get_name $lib_pin] has a function that the census cannot read: $function"
+            }
+            regsub -all {[A-Za-z0-9_]+} $function {$v(&)} expression
+            dict set result [get_name $lib_pin] [string map {! ~ * & + |} $expression]
+        }
+    }
+    dict set ::functions $master $result
+    return $result
+}
+
+proc evaluate {expression values all} {
+    array set v $values
+    set v(0) 0
+    set v(1) $all
+    return [expr {[expr $expression] & $all}]
+}
+
+# Truth table of input k among n: bit i holds bit k of i.
+proc input_pattern {n k} {
+    if {![dict exists $::patterns $n $k]} {
+        set half [expr {1 << $k}]
+        set pattern [expr {((1 << $half) - 1) << $half}]
+        for {set width [expr {2 * $half}]} {$width < (1 << $n)} {set width [expr {2 * $width}]} {
+            set pattern [expr {$pattern | ($pattern << $width)}]
+        }
+        dict set ::patterns $n $k $pattern
+    }
+    return [dict get $::patterns $n $k]
+}
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc signal_inputs {inst} {
+    set result {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND CLOCK}} continue
+        lappend result $iterm
+    }
+    return $result
+}
+
+# The D cone of a register to the given depth, as a dict of nets in the order found: own with the polarity of the
+# register's state, const with its value (the output of a register found to hold a constant), free, or a cell's
+# output with its function and input nets. The flags say whether the state and any constant lie in the cone.
+proc data_cone {data_net own depth} {
+    set nodes [dict create]
+    set level [list $data_net]
+    set has_own 0
+    set has_const 0
+    for {set step 0} {[llength $level] > 0} {incr step} {
+        set next {}
+        foreach net $level {
+            if {[dict exists $nodes $net]} continue
+            if {[dict exists $own $net]} {
+                dict set nodes $net [list own [dict get $own $net]]
+                set has_own 1
+                continue
+            }
+            # An input port drives its net from outside; an output port's net is read through its driver.
+            set iterm [driver_iterm $net]
+            if {$iterm eq "NULL"} {
+                dict set nodes $net free
+                continue
+            }
+            set inst [$iterm getInst]
+            set kind [dict get $::class $inst]
+            set pin [[$iterm getMTerm] getName]
+            if {$kind eq "reg" && [dict exists $::held_value $inst] && $pin in {Q QN}} {
+                dict set nodes $net [list const [expr {$pin eq "Q" ? [dict get $::held_value $inst] : ![dict get $::held_value $inst]}]]
+                set has_const 1
+                continue
+            }
+            set functions [cell_functions [[$inst getMaster] getName]]
+            if {$kind ni {logic tie} || ![dict exists $functions $pin] || ($kind eq "logic" && $step >= $depth)} {
+                dict set nodes $net free
+                continue
+            }
+            if {$kind eq "tie"} {
+                set has_const 1
+            }
+            set inputs {}
+            foreach input [signal_inputs $inst] {
+                set input_net [$input getNet]
+                if {$input_net eq "NULL"} {
+                    set input_net "open [$inst getName]/[[$input getMTerm] getName]"
+                    dict set nodes $input_net free
+                } else {
+                    lappend next $input_net
+                }
+                lappend inputs [[$input getMTerm] getName] $input_net
+            }
+            dict set nodes $net [list cell [dict get $functions $pin] $inputs]
+        }
+        set level $next
+    }
+    return [list $nodes $has_own $has_const]
+}
+
+proc net_table {net nodes tables all} {
+    upvar $tables table
+    if {[dict exists $table $net]} {
+        return [dict get $table $net]
+    }
+    lassign [dict get $nodes $net] kind expression inputs
+    set values {}
+    foreach {pin input} $inputs {
+        lappend values $pin [net_table $input $nodes table $all]
+    }
+    set value [evaluate $expression $values $all]
+    dict set table $net $value
+    return $value
+}
+
+# The cone with only the cells that lead to the register's state or to a constant: the output of any other cell
+# stands as a free input.
+proc interesting {net nodes marks} {
+    upvar $marks mark
+    if {![dict exists $mark $net]} {
+        set node [dict get $nodes $net]
+        switch [lindex $node 0] {
+            own - const { set value 1 }
+            cell {
+                set value 0
+                dict set mark $net 0
+                foreach {pin input} [lindex $node 2] {
+                    if {[interesting $input $nodes mark]} {
+                        set value 1
+                    }
+                }
+            }
+            default { set value 0 }
+        }
+        dict set mark $net $value
+    }
+    return [dict get $mark $net]
+}
+
+proc pruned_cone {data_net nodes} {
+    set marks {}
+    interesting $data_net $nodes marks
+    set kept {}
+    set queue [list $data_net]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        if {[dict exists $kept $net]} continue
+        set node [dict get $nodes $net]
+        if {[lindex $node 0] eq "cell" && ![dict get $marks $net]} {
+            set node free
+        }
+        dict set kept $net $node
+        if {[lindex $node 0] eq "cell"} {
+            foreach {pin input} [lindex $node 2] {
+                lappend queue $input
+            }
+        }
+    }
+    return $kept
+}
+
+# Evaluates a cone: {hold c}, {load c}, kept, many if it takes too many inputs, {} if none of these.
+proc decide {data_net nodes} {
+    # Input 0 is the register's state, the rest are the free nets.
+    set n 1
+    dict for {net node} $nodes {
+        if {$node eq "free"} {
+            incr n
+        }
+    }
+    if {$n > $::held_inputs} {
+        return many
+    }
+    set all [expr {(1 << (1 << $n)) - 1}]
+    set state [input_pattern $n 0]
+    set table {}
+    set k 1
+    dict for {net node} $nodes {
+        switch [lindex $node 0] {
+            free {
+                dict set table $net [input_pattern $n $k]
+                incr k
+            }
+            own   { dict set table $net [expr {[lindex $node 1] ? $state : $all & ~$state}] }
+            const { dict set table $net [expr {[lindex $node 1] ? $all : 0}] }
+        }
+    }
+    set data [net_table $data_net $nodes table $all]
+    if {$data == $all || $data == 0} {
+        return [list load [expr {$data == $all}]]
+    }
+    set when_one [expr {$data & $state}]
+    set when_zero [expr {$data & ~$state & $all}]
+    if {($when_one >> 1) == $when_zero} {
+        # D does not depend on the state.
+        return {}
+    }
+    set holds_one [expr {$when_one == $state}]
+    set holds_zero [expr {$when_zero == 0}]
+    if {$holds_one && $holds_zero} {
+        return kept
+    } elseif {$holds_one} {
+        return {hold 1}
+    } elseif {$holds_zero} {
+        return {hold 0}
+    }
+    return {}
+}
+
+# What a register's D does: {hold c} under an enable, {load c} every clock, kept for one that never loads, many if
+# its state lies in a cone that took too many inputs even pruned, and {} otherwise. The cone pruned to the cells
+# that lead to the state or to a constant is read first; the whole cone, which keeps the ties between the other
+# cells, is read after it one cell deeper at a time while it takes few enough inputs.
+proc held_constant {reg} {
+    set own {}
+    set data_net NULL
+    foreach iterm [$reg getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        switch [[$iterm getMTerm] getName] {
+            D  { set data_net $net }
+            Q  { dict set own $net 1 }
+            QN { dict set own $net 0 }
+        }
+    }
+    if {$data_net eq "NULL"} {
+        return {}
+    }
+    lassign [data_cone $data_net $own $::held_depth] nodes has_own has_const
+    if {!$has_own && !$has_const} {
+        return {}
+    }
+    set first [decide $data_net [pruned_cone $data_net $nodes]]
+    if {$first ni {{} many}} {
+        return $first
+    }
+    for {set depth 1} {$depth <= $::held_depth} {incr depth} {
+        lassign [data_cone $data_net $own $depth] nodes has_own has_const
+        if {!$has_own && !$has_const} continue
+        set result [decide $data_net $nodes]
+        if {$result eq "many"} break
+        if {$result ne {}} {
+            return $result
+        }
+    }
+    return [expr {$first eq "many" && $has_own ? "many" : {}}]
+}
+
 run_census {
     set level [need_env CENSUS_LEVEL]
     set netlist [need_file [need_env CENSUS_NETLIST]]
@@ -136,6 +424,10 @@ run_census {
     read_lef [need_file $tech_lef]
     foreach lef [concat $cell_lefs $macro_lefs] {
         read_lef [need_file $lef]
+    }
+    # The cells' functions, for the registers that hold a constant.
+    foreach lib $synth_libs {
+        read_liberty [need_file $lib]
     }
     read_verilog $netlist
     link_design $design
@@ -285,6 +577,46 @@ run_census {
         }
     }
 
+    # HELD CONSTANTS
+    # Round after round until no register is added. The registers that load a constant from tie cells are listed
+    # above and stand as constants here without being listed again.
+    set functions {}
+    set patterns {}
+    set held_value {}
+    set never_loads {}
+    set held {}
+    set held_count 0
+    set undecided {}
+    set registers [lsearch -all -inline -not -exact [lmap inst $instances {
+        expr {[dict get $class $inst] eq "reg" ? $inst : ""}
+    }] ""]
+    for {set round 1} {1} {incr round} {
+        set added 0
+        set undecided {}
+        foreach inst $registers {
+            if {[dict exists $held_value $inst] || [dict exists $never_loads $inst]} continue
+            set result [held_constant $inst]
+            lassign $result how value
+            switch $how {
+                many { lappend undecided $inst }
+                hold - load {
+                    dict set held_value $inst $value
+                    incr added
+                    if {$inst ni $fixed_registers} {
+                        dict lappend held [dict get $unit $inst] [list [string map {\\ {}} [$inst getName]] $how $value $round]
+                        incr held_count
+                    }
+                }
+                kept {
+                    dict lappend held [dict get $unit $inst] [list [string map {\\ {}} [$inst getName]] kept - $round]
+                    dict set never_loads $inst 1
+                    incr held_count
+                }
+            }
+        }
+        if {$added == 0} break
+    }
+
     # TABLE
     set rows {}
     set groups {}
@@ -353,7 +685,30 @@ run_census {
     foreach name [lsort -dictionary [lmap inst $fixed_registers { $inst getName }]] {
         puts $channel "  $name"
     }
+    puts $channel "registers holding a constant: $held_count"
+    foreach name [lsort [dict keys $held]] {
+        set entries [lsort -dictionary -index 0 [dict get $held $name]]
+        puts $channel "  $name [llength $entries]"
+        foreach entry $entries {
+            lassign $entry register how value round
+            regsub {\$_.*$} $register {} signal
+            set text [dict get {hold "holds" load "loads every clock" kept "never loads"} $how]
+            if {$how ne "kept"} {
+                append text " D=$value QN=[expr {!$value}]"
+            }
+            puts $channel "    $register $text, round $round ($signal)"
+        }
+    }
+    puts $channel "registers whose D cone took more than $held_inputs inputs before the rule could decide: [llength $undecided]"
+    set by_unit {}
+    foreach inst $undecided {
+        dict incr by_unit [dict get $unit $inst]
+    }
+    foreach name [lsort [dict keys $by_unit]] {
+        puts $channel "  $name [dict get $by_unit $name]"
+    }
     close $channel
+    puts "census: $level $held_count registers holding a constant under an enable, [llength $undecided] undecided"
     puts "census: $level $total cells in [llength $names] groups, [llength $idle] without a path to an output,\
         [llength $fixed_registers] registers loading a constant"
 }
