@@ -10,9 +10,11 @@ set route_setup_options {-skip_remap}
 
 # CLOCK TREE
 # The builder spends skew on timing unless a limit bounds it. The top balances its own registers to the slice's
-# mean insertion, so the slice's tree keeps to 30 ps, and the top's to 40 ps.
+# mean insertion, so the slice's tree keeps to 20 ps, and the top's to 40 ps. With the register files behind clock
+# gates, the slice's tree used 28.4 ps of a 30 ps bound at SS (run AL) and flat skew missed release 1.2's 79.0 ps; at
+# 20 ps (run AM) the slice spreads 20.4 ps and keeps 74.5 ps of setup slack.
 set tree_builder_options {
-    crb_slice {-max_skew 30}
+    crb_slice {-max_skew 20}
     crb_top   {-max_skew 40}
 }
 
