@@ -43,11 +43,13 @@ step "slice scan shift" make check-scan-slice
 step "top scan shift" make check-scan-top
 step "flat timing" make check-flat-timing
 step "clock skew" make check-skew
+step "clock skew against release 1.2" make check-skew-release
 
 # CELL CENSUS
 # Cells by unit and kind, the hold census of both levels, and the targets of the cell recovery.
 step "cell census" make cell-census
 step "census targets" make census-targets
+step "release targets" make release-targets
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
