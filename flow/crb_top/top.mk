@@ -190,7 +190,7 @@ define hold_census
 	    CENSUS_STRIP=$(CENSUS_STRIP) CENSUS_MARGIN=$(CENSUS_HOLD_MARGIN) CENSUS_ROUTED=$(CENSUS_FROM)/$(1)/6_final.odb,hold_routed_$(1))
 endef
 
-.PHONY: cell-census census-targets
+.PHONY: cell-census census-targets release-targets check-skew-release
 cell-census:
 	mkdir -p $(CENSUS_DIR)
 	$(call census,units,$(TOP),CENSUS_NETLIST=$(CENSUS_FROM)/$(TOP)/synth.v,units_$(TOP))
@@ -203,6 +203,11 @@ cell-census:
 # The targets of the cell recovery against the census and the top's sign-off run.
 census-targets:
 	$(call own_check,census_targets,python3 scripts/census/targets.py scripts/census/targets.csv $(CENSUS_DIR) build/signoff)
+
+# The targets of the gated memory clocks: power, drop, setup and cells against release 1.2's sign-off and census.
+# The slice may hold its 20 memory clock gates more than release 1.2's 23,773 cells.
+release-targets:
+	$(call own_check,release_targets,python3 scripts/census/targets.py scripts/census/release_targets.csv $(CENSUS_DIR) build/signoff)
 
 early-top: $(TOP_BUILD)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/3_place.def
@@ -254,6 +259,11 @@ check-flat-timing: $(TOP_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.odb
 
 check-skew: $(TOP_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.odb
 	$(call own_check,clock_skew,scripts/checks/clock_skew --level $(TOP_LEVEL) --level $(SLICE_LEVEL) --work $(TOP_CHECKS)/skew)
+
+# Release 1.2's flat skew and insertion, which the gated memory clocks may not exceed.
+check-skew-release: $(TOP_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.odb
+	$(call own_check,clock_skew_release,scripts/checks/clock_skew --level $(TOP_LEVEL) --level $(SLICE_LEVEL) \
+	    --target-skew-ps ss=79.0,ff=67.4 --target-insertion-ps ss=562.0 --work $(TOP_CHECKS)/skew_release)
 
 checks-top: check-pins check-slice-row check-slice-utilization check-slvt check-scan-slice check-scan-top \
             check-flat-timing check-skew
