@@ -161,18 +161,59 @@ The macros obstruct M1 to M4 over their whole area. Memories are not cleared
 at reset, and the simulation models in ``rtl/models`` return the old word on a
 read of the address being written.
 
-The kit's Liberty charges each top memory 1.345 pJ on every clock edge,
-enabled or not, which is about 2.7 mW each at 1 GHz and 18.8 mW for the
-seven. That was more than a quarter of the 68.9 mW that the top's own cells
-and memories drew in release 1.2's first cut, without the slices. The ring writer's five
-memories (combining lines and ring context) are enabled in 0.7 to 2.7% of
-the cycles of the sustained workload, so each has a clock gate in its wrapper
-that passes the clock only with the memory's enable. A memory with its enable
-low neither reads nor writes, so the gate changes no result. Its enable takes
-no reset term, since a memory holds no state that reset clears. The tag table
-banks keep a free clock: they are enabled in a quarter of the cycles, and
-their read data starts the top's worst setup path. The slice's register files
-keep a free clock in this release.
+The kit's Liberty charges every memory clock pin 1.345 pJ on every edge,
+enabled or not, which is about 2.7 mW a pin at 1 GHz. A slice has 20 such
+pins (each register file has ``rclk`` and ``wclk``) and the top has 7, so in
+release 1.2 the free clocks of the slices' register files drew about 54 mW of
+each slice's 81.0 mW, and about 215 mW of the block's 377.7 mW.
+
+Every memory is therefore clocked only in the cycles that use it. Each
+wrapper holds a clock gate per macro clock pin, which passes the clock only
+while that port's enable is high, with ``scan_en`` as its test enable:
+
+.. list-table:: Memory clock gates
+   :header-rows: 1
+
+   * - memory
+     - gates
+     - enable
+     - enable comes from
+   * - reorder data (8 per slice)
+     - read and write
+     - ``reorder_read``, ``reorder_write``
+     - registers (``op_read`` in the release, ``write_valid_q`` in the writer)
+   * - arrival bitmaps
+     - read and write
+     - ``fetch``, ``mask_valid``
+     - a register (``mask_valid``), and one level of logic on the descriptor unit's next-slot state and queue count (``fetch``)
+   * - descriptor state
+     - read and write
+     - ``fetch``, ``alloc_valid``
+     - the same ``fetch``, and a register of the descriptor unit (``alloc_valid``)
+   * - tag table (2)
+     - one per bank
+     - the bank's enable (lookup or buffered write)
+     - the completion header's pin register (lookup) and the bank's write buffer
+   * - combining lines (2), ring context (3)
+     - one each
+     - the memory's enable
+     - the ring writer's registers
+
+A port whose enable is low neither reads nor writes, and a gated read port
+holds its last read data, so the gates change no result. Their enables take no
+reset term, since a memory holds no state that reset clears. We chose one gate
+per macro pin over one gate per enable. The eight reorder memories share their
+two enables but stand 8.4 um apart in a row 70 um long, so a shared gate would
+drive a net across the row, while a gate per pin drives one short net, sits
+beside its pin, and costs one ICGx1 of 0.3 um2. That is 20 gates a slice and 2
+more at the top. The memories' 50 ps input hold stays as before, because each
+gate sits at a leaf of the tree and the builder balances the memory pin
+behind it with the registers.
+
+The registers that only ever loaded a constant under an enable are gone:
+the two low address bits of the read header's fourth dword and the spare bits
+of the tag table entry (bits 33, 32 and 9) are tied off in the splitter and in
+the tag table's write buffer.
 
 Clocks, reset and scan
 ----------------------
