@@ -260,10 +260,13 @@ check-flat-timing: $(TOP_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.odb
 check-skew: $(TOP_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.odb
 	$(call own_check,clock_skew,scripts/checks/clock_skew --level $(TOP_LEVEL) --level $(SLICE_LEVEL) --work $(TOP_CHECKS)/skew)
 
-# Release 1.2's flat skew and insertion, which the gated memory clocks may not exceed.
+# Release 1.2's flat skew and insertion, which the gated memory clocks may not exceed. The targets stand in a
+# variable because a comma inside a call's argument would split it.
+SKEW_RELEASE_TARGETS = --target-skew-ps ss=79.0,ff=67.4 --target-insertion-ps ss=562.0
+
 check-skew-release: $(TOP_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.odb
 	$(call own_check,clock_skew_release,scripts/checks/clock_skew --level $(TOP_LEVEL) --level $(SLICE_LEVEL) \
-	    --target-skew-ps ss=79.0,ff=67.4 --target-insertion-ps ss=562.0 --work $(TOP_CHECKS)/skew_release)
+	    $(SKEW_RELEASE_TARGETS) --work $(TOP_CHECKS)/skew_release)
 
 checks-top: check-pins check-slice-row check-slice-utilization check-slvt check-scan-slice check-scan-top \
             check-flat-timing check-skew
