@@ -41,6 +41,7 @@ step "slice utilization" make check-slice-utilization
 step "SLVT share" make check-slvt
 step "slice scan shift" make check-scan-slice
 step "top scan shift" make check-scan-top
+step "four-state reset, routed netlists" make check-reset-x-top
 step "flat timing" make check-flat-timing
 step "clock skew" make check-skew
 step "clock skew against release 1.2" make check-skew-release

@@ -23,7 +23,8 @@ TOP_COMMON = flow/common.tcl $(TOP_SETUP) $(TOP_SDC) $(SLICE_VIEWS)
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top gds-top picture-top views-top handoff \
         early-top top \
         check-pins check-slice-row check-slice-utilization check-slvt check-floorplan-top check-floorplan-slice \
-        check-scan-slice check-scan-top check-flat-timing check-skew checks-top clean-top
+        check-scan-slice check-scan-top check-reset-x-top check-reset-x-top-open check-flat-timing check-skew checks-top \
+        clean-top
 
 # SYNTHESIS
 $(TOP_BUILD)/synth.stamp: tools/synth.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_JSON) $(TOP_RTL) $(SLICE_BUILD)/views/$(SLICE)_ss.lib $(SLICE_LEF) FORCE
@@ -254,6 +255,23 @@ check-scan-slice: $(SLICE_BUILD)/6_final.odb
 check-scan-top: $(TOP_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.odb
 	$(call own_check,scan_top,scripts/sim/scan_shift $(TOP_BUILD)/6_final.v $(SLICE_BUILD)/6_final.v --top $(TOP) --work $(TOP_CHECKS)/scan_top)
 
+# The four-state reset bench on the routed top and slices at zero delay. check-reset-x-top-open runs it on a copy of
+# the top whose one-bit register RESET_X_OPEN has its data pin tied to X, so that it never takes the reset, and
+# passes only if the bench fails there.
+RESET_X_OPEN         ?= u_cfg.cfg_out_valid
+RESET_X_OPEN_NETLIST  = $(TOP_CHECKS)/reset_x_top_open/$(TOP).v
+
+check-reset-x-top: $(TOP_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.odb
+	$(call own_check,reset_x_top,scripts/sim/reset_x $(TOP_BUILD)/6_final.v $(SLICE_BUILD)/6_final.v --work $(TOP_CHECKS)/reset_x_top)
+
+check-reset-x-top-open: $(TOP_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.odb
+	@mkdir -p $(dir $(RESET_X_OPEN_NETLIST))
+	sed '/^ [^ ]* \\$(subst .,\.,$(RESET_X_OPEN))[$$ ]/,/;/ s/\.D([^)]*)/.D(1'"'"'bx)/' $(TOP_BUILD)/6_final.v > $(RESET_X_OPEN_NETLIST)
+	@! cmp -s $(TOP_BUILD)/6_final.v $(RESET_X_OPEN_NETLIST) || { echo "no register $(RESET_X_OPEN) in $(TOP_BUILD)/6_final.v"; exit 1; }
+	scripts/sim/reset_x $(RESET_X_OPEN_NETLIST) $(SLICE_BUILD)/6_final.v --work $(TOP_CHECKS)/reset_x_top_open 2>&1 \
+	    | tee $(TOP_CHECKS)/reset_x_top_open.log
+	@grep -qx 'reset_x FAIL' $(TOP_CHECKS)/reset_x_top_open.log && grep -qx 'BENCH FAIL' $(TOP_CHECKS)/reset_x_top_open/sim.log
+
 check-flat-timing: $(TOP_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.odb
 	$(call own_check,flat_timing,scripts/checks/flat_timing --level $(TOP_LEVEL) --level $(SLICE_LEVEL) --work $(TOP_CHECKS)/flat)
 
@@ -269,7 +287,7 @@ check-skew-release: $(TOP_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.odb
 	    $(SKEW_RELEASE_TARGETS) --work $(TOP_CHECKS)/skew_release)
 
 checks-top: check-pins check-slice-row check-slice-utilization check-slvt check-scan-slice check-scan-top \
-            check-flat-timing check-skew
+            check-reset-x-top check-flat-timing check-skew
 
 clean-top:
 	rm -rf $(TOP_BUILD)
