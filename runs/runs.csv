@@ -114,3 +114,8 @@ run,block,stage,setup_worst_slack_ps,setup_tns_ps,hold_worst_slack_ps,overflow,d
 15_memory_clock_gates,crb_slice,signoff,79.8,0.0,12.8,32,0,3915.4,release 1.2: make signoff from a clean clone of cc2aaaa; SIGNOFF PASS; 28 checks; the first cut's slice; 23773 placed and 1495 delay cells; overflow is gcell edges over the adjusted capacity at the last global route
 15_memory_clock_gates,crb_top,signoff,31.3,0.0,6.8,134,0,12439.0,release 1.2: make signoff from a clean clone of cc2aaaa; SIGNOFF PASS; 29 checks; 14 of 16 steps (clock skew and census targets failed on the release's targets); flat skew 79.0/67.4 ps; insertion 562.0 ps; 377.74 mW; IR 2.4086/1.481%; 74833 placed and 10433 delay cells
 15_memory_clock_gates,crb_top,handoff,27.2,0.0,5.7,134,0,12439.0,make handoff and check-handoff in the release clone of cc2aaaa; flat figures; 29 files; every read-back passes
+16_slice_memory_gates,crb_slice,6_final,80.3,0.0,not recorded,not recorded,not recorded,not recorded,run AL: register file and tag table gates with the slice's tree bound of 30 ps; 23677 placed and 1467 delay cells; power check alone 37.19 mW; drop 0.16%
+16_slice_memory_gates,crb_top,signoff,15.8,0.0,1.7,not recorded,not recorded,not recorded,run AL: top on AL's slice; setup from rel_ready to u_merge.out_data_n under the +25 ps target; 76392 placed and 10302 delay cells; flat skew 81.2/61.5 ps; insertion 563.2 ps
+16_slice_memory_gates,crb_slice,4_cts,59.3,0.0,-82.9,not recorded,not recorded,not recorded,run AN: AM with the memory gates sized to ICGx5 and the buffer behind each removed after the tree; same latency (284.2 to 302.6 ps) and 27959 instances at global route against 27065; dropped
+16_slice_memory_gates,crb_slice,signoff,74.5,0.0,8.2,31,0,3925.3,run AM and release 1.3 candidate: make signoff from a clean clone of 6b25dc7; SIGNOFF PASS; 28 checks; tree bound 20 ps; 23709 placed and 1485 delay cells; 37.31 mW; drop 0.1511/0.1360%; overflow is gcell edges at the last global route
+16_slice_memory_gates,crb_top,signoff,27.3,0.0,5.6,87,0,12473.1,run AM and release 1.3 candidate: make signoff from a clean clone of 6b25dc7; SIGNOFF PASS; 29 checks; 16 of 19 steps (clock skew and its release 1.2 step and census targets failed); flat skew 69.7/60.5 ps; insertion 572.0 ps; 199.70 mW; drop 1.1119/0.9487%; 74684 placed and 9734 delay cells
