@@ -206,9 +206,62 @@ per macro pin over one gate per enable. The eight reorder memories share their
 two enables but stand 8.4 um apart in a row 70 um long, so a shared gate would
 drive a net across the row, while a gate per pin drives one short net, sits
 beside its pin, and costs one ICGx1 of 0.3 um2. That is 20 gates a slice and 2
-more at the top. The memories' 50 ps input hold stays as before, because each
-gate sits at a leaf of the tree and the builder balances the memory pin
-behind it with the registers.
+more at the top. Each gate sits at a leaf of the tree with a buffer behind it,
+and the builder balances the memory pin behind them with the registers that
+write and read it (see Clock tree), so the memories' 50 ps input hold takes no
+more delay cells than before.
+
+The power that the gates save follows from sign-off's power check of release
+1.2 and the activity of its workload. A memory pin that is clocked only when
+enabled keeps its 1.345 pJ an edge for the enabled cycles, each gate adds its
+own clock pin's energy and a buffer's, and the clock net to the memory pin
+switches at the enable rate. The enable rates come from the same activity:
+
+.. list-table:: Expected power with every memory port gated (release 1.2's power checks)
+   :header-rows: 1
+
+   * - part
+     - enable rate
+     - release 1.2 (mW)
+     - expected (mW)
+   * - slice, reorder read and write pins (16)
+     - 23.2% in the slice's own run, about 25% in the top
+     - 43.04
+     - 9.99
+   * - slice, bitmap write pin
+     - 8.2%
+     - 2.69
+     - 0.22
+   * - slice, bitmap read and state read and write pins (3)
+     - 0.36%
+     - 8.07
+     - 0.03
+   * - slice, 20 gates, their buffers and the clock nets
+     -
+     -
+     - -0.12
+   * - slice, own sign-off
+     -
+     - 81.02
+     - 37.33
+   * - top, tag table banks (2) with their gates
+     - 25.0% and 24.6%
+     - 5.38
+     - 1.32
+   * - top's own share
+     -
+     - 53.67
+     - 49.62
+   * - block, in the top's sign-off (the top's own share and four slices)
+     -
+     - 377.74
+     - 198.94
+
+Sign-off charges each slice in the top with the slice's own run, so the
+block's figure follows the slice's own workload. Release 1.3 reads 37.31 mW
+for the slice and 199.70 mW for the block (run record "Gated register file
+clocks, and release 1.3"), within 0.4% of the estimate. ``scripts/power/groups.py``
+computes the split, the enable rates and the estimate.
 
 The registers that only ever loaded a constant under an enable are gone:
 the two low address bits of the read header's fourth dword and the spare bits
@@ -737,8 +790,20 @@ insertion delay of the slice's timing view, so the top's registers are
 balanced to the slices' own registers rather than to their clock pins. The
 tag table banks' clock pins are sinks of the same tree. Hung on the nearest
 register leaf after the build, the memories were clocked 80 to 130 ps after
-the registers' mean, against about 45 ps as sinks. The ring writer's five
-memories are the sinks of their own gates.
+the registers' mean, against about 45 ps as sinks. Every memory of both
+levels is now the sink of its own gate.
+
+In the slice each register file pin hangs on an ICGx1 or ICGx2 at stage 5 of
+the tree, with a BUFx24 at stage 6 behind it, while the registers sit 4 to 6
+levels deep. Without the buffer the gated net's slew reached 149 to 290 ps,
+since a register file's clock pin carries 25 fF. Release 1.3 places the 20
+gates by query beside their pins and bounds the slice's tree at 20 ps of
+skew, since a bound of 30 ps let the registers spread from 250.2 to 278.6 ps
+and cost the top's setup path from ``rel_ready`` 11 ps (run AL). In release
+1.3 the register files are clocked at 271.2 to 285.5 ps from the slice's pin
+at SS and the registers at 266.9 to 289.6 ps, so every register file lies
+inside the span of the registers that write and read it. Their inputs take
+638 delay cells for the 50 ps hold, against 667 in release 1.2.
 
 Before the tree is built, each of the top's 47 register clock gates moves to
 the centre of the registers that it clocks, and each of the five memory gates
@@ -763,7 +828,9 @@ leaves of at most 24 make about 263 leaves. A BUFx16f or BUFx24 drives 10 to
 12 of them at about 45 ps, so the slice needs the root, two levels and the
 leaves, or about 200 ps, plus about 25 ps where a clock gate stands in the
 path. The least flat insertion is therefore about 480 ps at SS. Release 1.2
-reached 548.3 ps in its first cut and 562.0 ps at cc2aaaa.
+reached 548.3 ps in its first cut and 562.0 ps at cc2aaaa, and release 1.3
+572.0 ps, since the memory gates and their buffers add a stage inside the
+slice and the registers are delayed to match.
 
 .. list-table:: The trees at SS, flat (``make clock-tables``)
    :header-rows: 1
@@ -772,30 +839,42 @@ reached 548.3 ps in its first cut and 562.0 ps at cc2aaaa.
      - release 1.1 (7ef564b)
      - release 1.2, first cut (bb93219)
      - release 1.2 (cc2aaaa)
+     - release 1.3 (6b25dc7)
    * - ``core_clk`` to the slice pins
      - 6 levels of BUFx12 and BUFx8, 340.5 to 360.9 ps
      - 5 levels up to BUFx24, 287.4 to 306.9 ps
      - 6 levels up to BUFx24, 300.4 to 324.9 ps
+     - 5 levels up to BUFx24, 282.3 to 301.4 ps
    * - ``core_clk`` to the top's registers
      - 11 to 13 levels, 584.8 to 671.6 ps, gates at level 7 to 12
      - 8 to 10 levels, 524.0 to 590.7 ps, gates at level 6 to 9
      - 10 to 13 levels, 525.7 to 604.7 ps, gates at level 7 to 12
+     - 10 to 13 levels, 553.3 to 620.8 ps, gates at level 7 to 12
    * - ``core_clk`` to the top's memories
      - 12 to 13 levels, 600.1 to 626.6 ps
      - 9 levels, 533.1 to 549.0 ps
      - 11 to 12 levels, 539.0 to 600.2 ps, five behind their own gates
-   * - slice pin to the slice's registers and register files
+     - 11 to 12 levels, 580.2 to 596.1 ps, all seven behind their own gates
+   * - slice pin to the slice's registers
      - 4 to 6 levels, 292.1 to 309.3 ps
      - 4 to 5 levels, 240.8 to 262.2 ps
      - the same slice
+     - 4 to 6 levels, 266.9 to 289.6 ps
+   * - slice pin to the slice's register files
+     - as the registers
+     - as the registers
+     - the same slice
+     - 5 levels and a gate, 271.2 to 285.5 ps
    * - mean over every register and memory of both levels
      - 636.5 ps
      - 548.3 ps
      - 562.0 ps
+     - 572.0 ps
    * - mean of the top's own registers and memories against it
      - 15.4 ps early (9.9 ps at FF)
      - 0.5 ps early (1.0 ps late at FF)
      - 3.8 ps early (2.5 ps early at FF)
+     - 5.8 ps late (0.5 ps late at FF)
 
 The release at cc2aaaa holds the same flow as the first cut, with the memories'
 own gates. Its tree came out one level deeper and its mean insertion 13.7 ps
@@ -826,23 +905,28 @@ since the sign-off command counts only the top's own registers.
    * - part
      - budget (ps)
      - first cut (ps)
-     - release (ps)
-   * - spread inside a slice (the tree's bound is 30 ps)
+     - release 1.2 (ps)
+     - release 1.3 (ps)
+   * - spread inside a slice (the tree's bound is 30 ps, 20 ps in release 1.3)
      - 20
      - 17.4
      - 17.4
+     - 20.4
    * - spread of the slices' means against each other
      - 15
      - 21.4
      - 22.3
+     - 19.5
    * - the top's registers outside the slices' span, early and late
      - 30
      - 27.9
      - 39.2
+     - 29.7
    * - total
      - 65
      - 66.7
      - 79.0
+     - 69.7
 
 In the release the slices' span runs from 544.7 to 584.5 ps at SS. The top's
 registers reach 19.0 ps before it (the lockup latches and the splitter's
@@ -850,7 +934,10 @@ output registers in the west column) and 20.2 ps after it (the 2,176
 registers behind the merge's slice 0 gate, which run from x = 70 to 327 um).
 The first cut missed the aim by 1.7 ps at SS and 2.8 ps at FF, and the
 release misses it by 14.0 ps at SS and 12.4 ps at FF (67.4 ps), within the
-specification's 100 ps. ``tb/pending`` lists it.
+specification's 100 ps. In release 1.3 the slices' span runs from 551.1 to
+591.1 ps, no top register lies before it and the latest lies 29.7 ps after
+it, so the skew reads 69.7 ps at SS and 60.5 ps at FF, under release 1.2's
+figures and still over the aims. ``tb/pending`` lists it.
 
 Vt policy
 ---------
