@@ -8,18 +8,19 @@ partition ``crb_slice`` inside. It runs on ``core_clk`` alone at 1.0 GHz. The
 outline was fixed at RTL freeze (see the Cymophane-CRB plan, section
 Floorplan).
 
-Both levels pass the sign-off command on the layout of release 1.2 (run
-record "Memory clock gates, and release 1.2 at cc2aaaa", release run of
-commit cc2aaaa), and flat timing across both levels meets in both modes at SS
-and FF. The register files and the top's memories have typical timing views only,
+Both levels pass the sign-off command on the layout of release 1.3 (run
+record "Gated register file clocks, and release 1.3", release run of commit
+a6a8401), and flat timing across both levels meets in both modes at SS and
+FF. The register files and the top's memories have typical timing views only,
 so timing and power figures that rest on them are estimates. Figures marked
 "release run" come from that run, and figures marked "hand-off run" from
-``make handoff`` and ``make check-handoff`` in the same clone of cc2aaaa,
-which read the views of that layout back (29 files, a manifest naming
-cc2aaaa with a clean tree, every read-back passing). The first cut of
-release 1.2 (bb93219) and releases 1.1 (7ef564b) and 1.0 (1c4c3ba) had the
-same ports, budgets, outline and supplies; their own figures stand in their
-run records, "Clock trees of both levels, and release 1.2", "Cell recovery:
+``make handoff`` and ``make check-handoff`` on that layout, which read its
+views back (29 files, every read-back passing). Release 1.2 (cc2aaaa), its
+first cut (bb93219) and releases 1.1 (7ef564b) and 1.0 (1c4c3ba) had the
+same ports, budgets, outline and supplies, except that release 1.3 ties
+``rq_rd_hdr[97:96]`` to 0 (the low address bits of a dword-aligned read).
+Their own figures stand in their run records, "Memory clock gates, and
+release 1.2 at cc2aaaa", "Clock trees of both levels, and release 1.2", "Cell recovery:
 delay cells and hold repair, and release 1.1" and "Closure: throughput at
 every seed, the post rate, and release 1.0".
 
@@ -201,7 +202,7 @@ of the slice's timing view. The constraints set an uncertainty of 30 ps for
 setup and 8 ps for hold, and derate cells and wires by 5% early and late.
 
 .. list-table:: Clock at the top's pin (flat timing in the release run of
-   cc2aaaa; pin capacitance from the hand-off run)
+   a6a8401; pin capacitance from the hand-off run)
    :header-rows: 1
 
    * - figure
@@ -209,46 +210,48 @@ setup and 8 ps for hold, and derate cells and wires by 5% early and late.
      - FF
    * - insertion from ``core_clk`` to the registers and memories, min to max
        (ps)
-     - 525.7 to 604.7
-     - 295.2 to 362.6
+     - 551.1 to 620.8
+     - 315.5 to 376.0
    * - mean insertion (ps)
-     - 562.0
-     - 323.6
+     - 572.0
+     - 335.6
    * - skew across both levels (ps), limit 100
-     - 79.0
-     - 67.4
+     - 69.7
+     - 60.5
    * - mean of the top's own registers and memories (ps)
-     - 558.1
-     - 321.1
+     - 577.9
+     - 336.1
    * - insertion at the slice clock pins (ps)
-     - 300.4 to 324.9
-     - 169.8 to 202.3
+     - 282.3 to 301.4
+     - 164.9 to 187.1
    * - insertion inside a slice, pin to registers and register files (ps)
-     - 240.9 to 261.8
-     - 130.4 to 150.5
+     - 266.9 to 289.6
+     - 149.0 to 172.1
    * - ``core_clk`` pin capacitance in the top's timing view (fF)
-     - 1.67 to 2.27
-     - 2.10 to 2.70
+     - 3.34 to 3.93
+     - 3.75 to 4.35
 
-The top's own registers and memories see the clock within 4 ps of the mean
-over both levels (3.8 ps before it at SS, 2.5 ps before it at FF), so the
+The top's own registers and memories see the clock within 6 ps of the mean
+over both levels (5.8 ps after it at SS, 0.5 ps after it at FF), so the
 port budgets in the per-mode SDC, which count from the register nearest the
-top's own mean as sign-off counts them, lie within 4 ps of those that flat
-timing counts from the mean over both levels. The ring writer's five
-memories are clocked through clock gates of their own, which pass the clock
-only in the cycles that use them.
+top's own mean as sign-off counts them, lie within 6 ps of those that flat
+timing counts from the mean over both levels. Every memory of both levels is
+clocked through a clock gate of its own, which passes the clock only in the
+cycles that use it, and scan enable opens every gate.
 
 The port budgets count from the mean insertion, so at the pins the top's
-timing view shows a clock-to-output of 608.5 to 802.7 ps at SS and 339.6 to
-453.3 ps at FF, and a hold requirement at the inputs of up to 451.0 ps at SS
-and 254.1 ps at FF. The view's minimum period is 966.5 ps at SS. The root of the tree is
-now a BUFx24, so ``core_clk`` loads the chip's clock driver with 2.27 fF at
-SS against 1.52 fF in release 1.1 (hand-off run).
+timing view shows a clock-to-output of 619.5 to 845.0 ps at SS and 357.9 to
+476.4 ps at FF, and a hold requirement at the inputs of up to 454.8 ps at SS
+and 266.3 ps at FF. The view's minimum period is 975.8 ps at SS (hand-off
+run). The root of the tree is a BUFx24. In this layout it stands 23.6 um
+south of the pin, against 0.1 um in release 1.2, and the wire to it raises
+the load on the chip's clock driver from 2.27 to 3.93 fF at SS.
 
-Against release 1.1 the mean insertion fell from 636.5 to 562.0 ps at SS and
-from 345.5 to 323.6 ps at FF, and the skew across both levels from 86.8 to
-79.0 ps at SS and rose from 67.1 to 67.4 ps at FF. The first cut of release
-1.2 read 548.3 ps of mean insertion and 66.7 ps of skew at SS.
+Against release 1.2 the mean insertion rose from 562.0 to 572.0 ps at SS and
+from 323.6 to 335.6 ps at FF, since each slice memory's gate and the buffer
+behind it add a stage and the slice's registers are delayed to match. The
+skew across both levels fell from 79.0 to 69.7 ps at SS and from 67.4 to
+60.5 ps at FF. Release 1.1 read 636.5 ps and 86.8 ps at SS.
 
 Reset
 -----
@@ -337,17 +340,17 @@ at the top, since the two drops add.
    * - figure
      - value
    * - block power on the sustained workload
-     - 377.74 mW (first cut of release 1.2: 392.96 mW, release 1.1:
-       392.46 mW). Of it, the four slices take 324.1 mW and the top's own
-       cells and memories 53.7 mW, 15.2 mW less than the first cut's since
-       the ring writer's memories are clocked only when used. The slice's own sign-off reads 81.0 mW, 73.6 mW of
-       it in its register files. The memories' power includes the
-       specification's analysis powers added to their Liberty power
+     - 199.70 mW (release 1.2: 377.74 mW, release 1.1: 392.46 mW). Of it,
+       the four slices take 149.25 mW and the top's own cells and memories
+       50.45 mW. The slice's own sign-off reads 37.31 mW (release 1.2:
+       81.02 mW), 28.75 mW of it in its register files, since each register
+       file port is now clocked only when enabled. The memories' power
+       includes the specification's analysis powers added to their Liberty
+       power
    * - drop inside a slice, VDD / VSS (limit 0.5%)
-     - 0.31% / 0.29%
+     - 0.15% / 0.14% (0.1511% / 0.1360%, release 1.2: 0.3057% / 0.2899%)
    * - drop at the top, VDD / VSS (limit 2.5%)
-     - 2.41% / 1.48% (2.4086% / 1.481%, against the first cut's 2.4089% /
-       2.3244% and release 1.1's 2.4086% / 2.3160%)
+     - 1.11% / 0.95% (1.1119% / 0.9487%, release 1.2: 2.4086% / 1.481%)
 
 The power rests on the memories' typical views and is an estimate.
 
@@ -372,8 +375,8 @@ Known limits
   specification, section Throughput and latency). With it the sustained
   workload reaches 64.0000 bytes per cycle on ``cpl_`` and ``rel_`` at seeds
   1 to 15, with no cycle lost on ``cpl_`` (RTL of a692718, whose function
-  releases 1.0 to 1.2 carry unchanged). Release 1.0's run gave the same at
-  seeds 1 to 5; release 1.2's sign-off runs seed 1 and reads 64 bytes per
+  releases 1.0 to 1.3 carry unchanged). Release 1.0's run gave the same at
+  seeds 1 to 5; release 1.3's sign-off runs seed 1 and reads 64 bytes per
   cycle in and out with no idle completion cycle.
 - At full link load the block needs the traffic spread over the four slices,
   since one slice holds 128 of the 512 reorder lines.
@@ -437,8 +440,9 @@ A view written with several corners loaded takes the slow corner's figures,
 here the clock's minimum period, so every view is written alone and the
 read-back requires each corner to be faster than the next slower one.
 
-Some pins have no arc in the timing views. The top's 21 outputs
-``rq_rd_hdr[8:18,20:22,24:28,30:31]`` are tied to 0. The inputs ``cpl_be``
+Some pins have no arc in the timing views. The top's 71 outputs
+``rq_rd_hdr[8:18,20:22,24:28,30:31,96:97]`` and
+``rq_wr_hdr[0:1,5:28,30:47,96:99]`` are tied to constants (hand-off run). The inputs ``cpl_be``
 and 62 bits of ``cpl_hdr`` drive nothing, and ``scan_en`` is held in
 ``func``.
 
