@@ -2,7 +2,7 @@
 module crb_tag_table (
   input  logic                  clk,
   input  logic                  rst,
-  input  logic                  scan_en,
+  input  logic                  scan_en = 1'b0,  // low where left unconnected
 
   // ALLOCATION WRITE
   input  logic                  write_valid,
