@@ -19,6 +19,15 @@ protocol models in ``model/`` and the layout runs, whose records are in
 Run status
 ----------
 
+Release 1.3 (commit a6a8401) holds release 1.2's function and testbench,
+and clocks every register file port of the slices and both tag table banks
+through gates of their own (cases RG-1 onwards). Its ``make signoff`` from a
+clean clone gave SIGNOFF PASS at both levels, with flat timing at setup
++24.2 ps (SS) and hold +8.0 ps (FF), and the block's power fell from 377.74
+to 199.70 mW. The clock skew steps fail on a mean insertion of 572.0 ps
+against release 1.2's 562.0 ps, and the census targets on the slice's delay
+cells and 20 registers of the top that hold a constant; ``tb/pending`` lists
+them (run record "Gated register file clocks, and release 1.3").
 Release 1.2 (commit cc2aaaa) holds release 1.1's function and testbench,
 rebuilds the clock trees of both levels and clocks the ring writer's five
 memories through gates of their own (cases MG-1 to MG-3). Its ``make
@@ -38,7 +47,7 @@ levels with every own check passing (run record "Cell recovery: delay cells
 and hold repair, and release 1.1"). Release 1.0 (commit 1c4c3ba) holds the
 paced posts of the read scheduler (a692718, case SP-10) and passed in the
 same way (run record "Closure: throughput at every seed, the post rate, and
-release 1.0"). All twelve runs of the top's testbench pass in all four
+release 1.0"). All twelve runs of the top's testbench pass in all five
 release runs' sign-off on the RTL and on both netlists. Every unit bench
 passes except the tag pool's, which is a listed miss (testbench notes,
 section Unit testbenches).
