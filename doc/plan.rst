@@ -159,7 +159,15 @@ Liberty asks 50 ps of hold on every input, which the hold repair must cover.
 With ``NUM_TAGS`` at 256 each tag bank uses 128 of its 256 words.
 The macros obstruct M1 to M4 over their whole area. Memories are not cleared
 at reset, and the simulation models in ``rtl/models`` return the old word on a
-read of the address being written.
+read of the address being written. With a gate on each clock pin a register
+file's read and write no longer share an edge, and the Liberty has no check
+between the two pins, so no unit may rest on that order. Only the arrival
+bitmap meets it, when a fold writes the slot that ``fetch`` reads. The bitmap
+unit then starts its next-head register from the fold itself and ignores the
+word read, and a later fold writes ones under its mask, so the old word, the
+new one or unknown bits give the same bitmap. The
+state memory is read at least one edge after its allocation write, and a
+reorder line at least two edges after its write.
 
 The kit's Liberty charges every memory clock pin 1.345 pJ on every edge,
 enabled or not, which is about 2.7 mW a pin at 1 GHz. A slice has 20 such
@@ -185,7 +193,7 @@ while that port's enable is high, with ``scan_en`` as its test enable:
    * - arrival bitmaps
      - read and write
      - ``fetch``, ``mask_valid``
-     - a register (``mask_valid``), and one level of logic on the descriptor unit's next-slot state and queue count (``fetch``)
+     - a register (``mask_valid``), and the descriptor unit's ``fetch``, a compare of its next-head state with a nonzero test of its queue count
    * - descriptor state
      - read and write
      - ``fetch``, ``alloc_valid``
@@ -193,7 +201,7 @@ while that port's enable is high, with ``scan_en`` as its test enable:
    * - tag table (2)
      - one per bank
      - the bank's enable (lookup or buffered write)
-     - the completion header's pin register (lookup) and the bank's write buffer
+     - the completion header's decode, the timeout mux and the bank bit (lookup), ORed with the bank's write buffer and the splitter's entry
    * - combining lines (2), ring context (3)
      - one each
      - the memory's enable
@@ -205,7 +213,8 @@ reset term, since a memory holds no state that reset clears. We chose one gate
 per macro pin over one gate per enable. The eight reorder memories share their
 two enables but stand 8.4 um apart in a row 70 um long, so a shared gate would
 drive a net across the row, while a gate per pin drives one short net, sits
-beside its pin, and costs one ICGx1 of 0.3 um2. That is 20 gates a slice and 2
+beside its pin, and costs one ICGx1 of 0.3 um2 (the tree builder sizes half of
+the slice's to ICGx2). That is 20 gates a slice and 2
 more at the top. Each gate sits at a leaf of the tree with a buffer behind it,
 and the builder balances the memory pin behind them with the registers that
 write and read it (see Clock tree), so the memories' 50 ps input hold takes no
@@ -263,10 +272,15 @@ for the slice and 199.70 mW for the block (run record "Gated register file
 clocks, and release 1.3"), within 0.4% of the estimate. ``scripts/power/groups.py``
 computes the split, the enable rates and the estimate.
 
-The registers that only ever loaded a constant under an enable are gone:
-the two low address bits of the read header's fourth dword and the spare bits
-of the tag table entry (bits 33, 32 and 9) are tied off in the splitter and in
-the tag table's write buffer.
+Some registers only ever loaded a constant under an enable. The two low
+address bits of the read header's fourth dword and the spare bits of the tag
+table entry (bits 33, 32 and 9) are now tied off in the splitter and in the
+tag table's write buffer. The cell census still finds 20 at the top: tag bit 8
+in the splitter, the tag pool and the tag table, which the 256 tags never set
+in their 9-bit fields, the tag pool's bank bit and status bit 3 of the
+configuration unit. Tag bit 8 serves ``NUM_TAGS`` up to the specification's
+512, so it stays until the tag fields follow ``NUM_TAGS``, and ``tb/pending``
+lists the 20.
 
 Clocks, reset and scan
 ----------------------
@@ -352,7 +366,12 @@ west region, runs through ``u_slice0`` to ``u_slice3`` and returns to the
 west region, with a lockup latch at each boundary between the top and a
 slice. The return from ``u_slice3`` passes through top scan flops in the
 strip, because the scan paths are timed in mode ``func`` as well. The reset
-is synchronous, so it never enters the scan path.
+is synchronous, so it never enters the scan path. Scan enable also opens
+every memory's clock gate, so in shift the memories take every edge with
+enables, addresses and data from shifting flops and read and write at random,
+as they did on a free clock. No chain passes through a memory, and the
+memories are not cleared at reset, so their contents after a scan test are
+undefined as before.
 
 In the routed slice the 6,300 flops form 12 chains of 394 and 4 of 393, and
 the four chains of 393 invert (run record "Own checks: scan shift, flat
@@ -788,7 +807,7 @@ edge (x of about 114, 210, 306 and 402 um at the top). The top's tree starts
 at the west pin and takes each slice clock pin as a sink that carries the
 insertion delay of the slice's timing view, so the top's registers are
 balanced to the slices' own registers rather than to their clock pins. The
-tag table banks' clock pins are sinks of the same tree. Hung on the nearest
+memories' gates are sinks of the same tree. Hung on the nearest
 register leaf after the build, the memories were clocked 80 to 130 ps after
 the registers' mean, against about 45 ps as sinks. Every memory of both
 levels is now the sink of its own gate.
@@ -806,8 +825,9 @@ inside the span of the registers that write and read it. Their inputs take
 638 delay cells for the 50 ps hold, against 667 in release 1.2.
 
 Before the tree is built, each of the top's 47 register clock gates moves to
-the centre of the registers that it clocks, and each of the five memory gates
-moves beside its memory's clock pin. The placer leaves a gate beside its
+the centre of the registers that it clocks, and each of the seven memory gates
+moves beside its memory's clock pin. The same placement step moves the
+slice's seven register gates and its 20 memory gates. The placer leaves a gate beside its
 enable logic, up to 190 um away, and the gated branch then runs back across
 the strip. One gate stays: the line gate, whose enable comes from the tag
 table's read data. The script finds it as the gate whose enable lies in the
@@ -815,7 +835,12 @@ fan-out of a memory output. That path has a memory's 240 ps clock-to-output
 and seven levels of logic, and it cannot also cross the strip. With every
 gate moved, sign-off missed setup on it by 0.2 ps. The memories' own gates came
 later, and the search still finds only the line gate, since no memory's read
-data reaches their enables.
+data reaches their enables. Release 1.2 kept the tag table banks on a free
+clock for the sake of the line gate's path. Release 1.3 gates them, which
+clocks the banks later (the top's memories at 580.2 to 596.1 ps against
+539.0 to 600.2 ps), and sign-off at SS still finds its worst setup path
+elsewhere (from ``rel_ready``, +27.3 ps), so the line gate's enable keeps at
+least that slack. The banks' gates save 4.0 mW.
 
 The least insertion that the floorplan allows follows from two parts. The
 west pin sits at y = 118.4 um, and the farthest slice pin (``u_slice3``) lies
@@ -907,7 +932,8 @@ since the sign-off command counts only the top's own registers.
      - first cut (ps)
      - release 1.2 (ps)
      - release 1.3 (ps)
-   * - spread inside a slice (the tree's bound is 30 ps, 20 ps in release 1.3)
+   * - spread inside a slice (the tree's bound is 30 ps, 20 ps in release 1.3,
+       which the routed tree exceeds by 0.4 ps)
      - 20
      - 17.4
      - 17.4
