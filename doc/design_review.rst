@@ -6,7 +6,9 @@ which concrete situations were worked through it: areas and pin counts
 against the floorplan, budgets across the boundary and the corners, the clock
 and power plans, and the design's hazards. Cases SP-1 to SP-10 come from a
 review of the same kind of the specification's later changes, and MF-1 to
-MF-6 are the findings of the protocol models. A fix stands in the
+MF-6 are the findings of the protocol models. MG-1 to MG-3 and RG-1 to
+RG-6 come from reviews of the memories' clock gates in releases 1.2 and 1.3.
+A fix stands in the
 Cymophane-CRB interface specification or in the Cymophane-CRB plan unless its
 case says otherwise.
 
@@ -490,3 +492,153 @@ four-state start-up, skew, equivalence and IR drop, and found these cases.
        the release's figure.
      - The memory clock gate check (``tests/memory_gate``), which fails on
        copies with the gates held open.
+
+Review of the register file and tag table clock gates
+-----------------------------------------------------
+
+The slices' register files and the top's tag table banks were given clock
+gates for release 1.3, so that every memory clock pin of both levels is gated
+by its port's enable (plan, section Memories), and the registers that only
+ever loaded a constant were tied off. The change was reviewed in the same way,
+from the requirements and the plan alone. The review worked reads and writes
+through each gate and the timing of their enables, the read data in the cycles
+after a read, a read and a write of one word at one edge, reset in mid-traffic
+and the first cycle after it, scan shift, four-state start-up, the memories'
+input hold and each register file's clock arrival against its writers and
+readers, equivalence, IR drop, the tag table gate against the line gate, and
+the constant outputs, and found these cases.
+
+.. list-table:: Register file and tag table clock gate cases
+   :header-rows: 1
+   :widths: 30 9 33 28
+
+   * - case
+     - severity
+     - fix or reason
+     - runs
+   * - RG-1. The tag table's unit bench connects the table by name (``.*``)
+       and declares no ``scan_en``, so since the banks took their gates
+       (e3a1f54) it no longer elaborates ("nothing named scan_en is declared
+       for this implicit connection"). It is not a listed miss, so ``make
+       unit-bench`` fails, and with it CI's unit bench step on every landing.
+       ``make signoff`` does not run the unit benches, so the release run
+       did not show it.
+     - serious
+     - The testbench is locked, so the table's ``scan_en`` port now defaults
+       to 0 where it is left unconnected (c760c6b), and every connection
+       inside the block is unchanged. The bench's first entry
+       (``34'h1_0000_000a``) sets spare bit 32 and reads it back only because
+       it goes straight to the bank, since a buffered entry now loses its
+       spare bits. No unit reads them, so the table stays as it is, and the
+       bench does not check spare bits on the buffered path.
+     - ``make unit-bench``: ``crb_tag_table_tb`` failed on 23b0d55 and passes
+       on c760c6b. CI's unit bench step.
+   * - RG-2. The plan's table of enables gives ``fetch`` as one level of
+       logic and a tag bank's enable as the completion header's pin register.
+       ``fetch`` is a compare of the next-head state ANDed with a nonzero test
+       of the 7-bit ``queued``, and it also drives about 90 registers of the
+       descriptor and bitmap units besides the two read gates. A bank's
+       enable passes the header decode (type, format, tag range,
+       ``cpl_sop``), the timeout injection mux, the bank bit and the OR with
+       the write buffer and the splitter's incoming entry, from the south
+       edge to the west column. An ICG is clocked ahead of its macro pin by
+       its own delay and the buffer behind it, and needs 55 to 70 ps of
+       enable setup at SS (the kit's ICGx1 Liberty), against 50 ps at the
+       macros' enable pins.
+     - minor
+     - The plan's table describes the two paths as they are. No enable is
+       late. Each is a register or a few gates after registers, sign-off
+       times every gate's enable as a setup check, and the worst setup paths
+       of the release run start at ``cw_wr_data`` in the slice (+74.5 ps) and
+       ``rel_ready`` at the top (+27.3 ps).
+     - Sign-off's setup check at SS and the release targets step (slice at
+       least +60 ps, top at least +25 ps) in the release run (run
+       record "Gated register file clocks, and release 1.3"). No report names
+       the slack of ``fetch`` or of a bank's enable.
+   * - RG-3. Each register file's ``rclk`` and ``wclk`` now come from two
+       gates on two nets, so a read and a write of one word at one edge no
+       longer see one clock edge. The kit's Liberty has no check between the
+       two clock pins, so the plan's "the models return the old word" no
+       longer follows from the macro. Only the bitmap memory meets this, when
+       a fold writes the slot that ``fetch`` reads in the same cycle.
+     - minor
+     - No fix. ``slc_bitmap`` starts the next-head register from the fold
+       (``hit_fetch``), ORs in the word read and ignores that word for a
+       fresh slot. A later fold writes ones under its mask, so an old, a new
+       or an undefined value in the masked bits gives the same bitmap. The
+       state memory reads a slot at least one edge after its allocation
+       write (``fetch`` waits for ``queued`` above zero), and the release
+       reads a reorder line at least two edges after its write. The plan
+       should say this instead of resting on the models.
+     - ``tests/memory_gate`` drives same-word reads and writes, but against
+       the model's old word. In this review the slice's unit bench (random,
+       short, errors and stall at seeds 1 to 3) passed on copies of the
+       register file models that return the new word, or unknown bits under
+       the write mask, with 1 to 37 such reads a run, all in the bitmap
+       memory. No committed check runs the design with such a model.
+   * - RG-4. Release 1.2 kept the tag table banks on a free clock because
+       their read data starts the line gate's enable path (240 ps
+       clock-to-output and seven levels), which missed by 0.2 ps when that
+       gate was moved. The change gates the banks and drops the reason
+       without a figure for the lookup's two cycles: the bank's enable must
+       now settle ahead of its gate, and the bank is clocked later behind the
+       gate and its buffer (the top's memories now start at 580.2 ps against
+       539.0 ps in release 1.2), which comes off the line gate's path. The Clock tree section still says that the banks' clock pins are
+       sinks of the register tree, counts five memory gates at the top, and
+       does not say that the shared placement procedure also moves the
+       slice's seven register clock gates to the centre of their registers.
+     - minor
+     - The Clock tree section says that the seven top memories are sinks of
+       their own gates, that the search for late enables still finds only
+       the line gate at both levels (no memory gate's enable comes from read
+       data), and that the slice's register gates move as the top's do. It
+       gives the line gate path's slack, which is at least the top's worst
+       +27.3 ps in the release run, whose worst path starts at
+       ``rel_ready``.
+     - Sign-off's setup check at SS, which times the line gate's enable and
+       the banks' gates, and the release targets step (top at least +25 ps).
+       The top's layout log lists the gates kept beside their enable logic.
+   * - RG-5. In mode ``shift`` the test enable opens every memory gate, so
+       the macros take every shift edge with enables, addresses and data from
+       shifting flops and read and write at random. Equivalence holds
+       ``scan_en`` at 0. It compares the gated clock pins (a copy of the
+       64x64 wrapper's netlist whose read gate took the write enable was
+       found different), but a copy whose gates had the test enable tied low
+       was proved equal with the test enable held at 0.
+     - minor
+     - No fix. The memories did the same on a free clock, no chain passes
+       through them, and they are not cleared at reset, so their contents are
+       undefined after a scan test as before. The plan's scan paragraph
+       should say so. The gates' enables cannot be observed by scan, since a
+       gated clock reaches only a macro.
+     - ``tests/memory_gate`` holds the test enable high for 200 cycles on
+       the RTL wrappers. The scan shift simulation checks only the chains. No
+       check covers the test enable in a netlist.
+   * - RG-6. The plan says that the registers that only ever loaded a
+       constant under an enable are gone. The cell census still finds 20 at
+       the top, which carry tag bit 8, the tag pool's bank bit or status bit
+       3, and ``tb/pending`` lists them. Tag bit 8 is constant only because
+       ``NUM_TAGS`` is 256, which the specification lets range up to 512.
+     - minor
+     - The plan says which were tied off and which remain, and why. Each
+       that remains is either tied off or kept with a written reason that
+       holds across the range of ``NUM_TAGS``.
+     - The census targets step in ``make signoff`` (registers holding a
+       constant, at most 0 at each level), which fails on these 20 in the
+       release run.
+
+The review found no fault in the remaining points. Every consumer takes a
+memory's read data in the cycle after its read (the realigner under
+``rd_read``, the next head in ``NEXT_LOADING``, the tag table's read stage), so
+a gated read port that holds its data changes nothing. The enables come from
+registers that reset clears, so no gate opens during reset, and in a copy of
+``tests/reset_x`` that also watched the 82 new gates' latches each was known
+from the tenth cycle of reset on. The register files are clocked inside the
+span of the registers that write and read them (plan, section Clock tree), so
+their 50 ps input hold needs no more delay cells. The static drop analysis
+keeps the specification's power figure for each memory. ``rq_rd_hdr[97:96]``
+read 0 as the specification's Memory read header asks in both formats, and
+no unit reads the tag table entry's spare bits. ``tests/memory_gate``,
+``memory-gate-open``, ``reset-x`` and all twelve runs of the top's testbench
+passed on 6b25dc7 in this review. The fixes of RG-2 to RG-6 stand in the plan
+(sections Memories, Clocks reset and scan, and Clock tree, commit ec2be27).
