@@ -21,7 +21,7 @@ protocol models in ``model/`` and the layout runs, whose records are in
 Run status
 ----------
 
-Release 1.3 (commit a6a8401) holds release 1.2's function and testbench,
+Release 1.3 (commit 728cb57) holds release 1.2's function and testbench,
 and clocks every register file port of the slices and both tag table banks
 through gates of their own (cases RG-1 onwards). Its ``make signoff`` from a
 clean clone gave SIGNOFF PASS at both levels, with flat timing at setup

@@ -10,12 +10,13 @@ Floorplan).
 
 Both levels pass the sign-off command on the layout of release 1.3 (run
 record "Gated register file clocks, and release 1.3", release run of commit
-a6a8401), and flat timing across both levels meets in both modes at SS and
+728cb57), and flat timing across both levels meets in both modes at SS and
 FF. The register files and the top's memories have typical timing views only,
 so timing and power figures that rest on them are estimates. Figures marked
 "release run" come from that run, and figures marked "hand-off run" from
-``make handoff`` and ``make check-handoff`` on that layout, which read its
-views back (29 files, every read-back passing). Release 1.2 (cc2aaaa), its
+``make handoff`` and ``make check-handoff`` in the same clone of 728cb57,
+which read the views of that layout back (29 files, a manifest naming
+728cb57 with a clean tree, every read-back passing). Release 1.2 (cc2aaaa), its
 first cut (bb93219) and releases 1.1 (7ef564b) and 1.0 (1c4c3ba) had the
 same ports, budgets, outline and supplies, except that release 1.3 ties
 ``rq_rd_hdr[97:96]`` to 0 (the low address bits of a dword-aligned read).
@@ -202,7 +203,7 @@ of the slice's timing view. The constraints set an uncertainty of 30 ps for
 setup and 8 ps for hold, and derate cells and wires by 5% early and late.
 
 .. list-table:: Clock at the top's pin (flat timing in the release run of
-   a6a8401; pin capacitance from the hand-off run)
+   728cb57; pin capacitance from the hand-off run)
    :header-rows: 1
 
    * - figure

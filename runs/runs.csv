@@ -119,3 +119,6 @@ run,block,stage,setup_worst_slack_ps,setup_tns_ps,hold_worst_slack_ps,overflow,d
 16_slice_memory_gates,crb_slice,4_cts,59.3,0.0,-82.9,not recorded,not recorded,not recorded,run AN: AM with the memory gates sized to ICGx5 and the buffer behind each removed after the tree; same latency (284.2 to 302.6 ps) and 27959 instances at global route against 27065; dropped
 16_slice_memory_gates,crb_slice,signoff,74.5,0.0,8.2,31,0,3925.3,run AM and release 1.3 candidate: make signoff from a clean clone of 6b25dc7; SIGNOFF PASS; 28 checks; tree bound 20 ps; 23709 placed and 1485 delay cells; 37.31 mW; drop 0.1511/0.1360%; overflow is gcell edges at the last global route
 16_slice_memory_gates,crb_top,signoff,27.3,0.0,5.6,87,0,12473.1,run AM and release 1.3 candidate: make signoff from a clean clone of 6b25dc7; SIGNOFF PASS; 29 checks; 16 of 19 steps (clock skew and its release 1.2 step and census targets failed); flat skew 69.7/60.5 ps; insertion 572.0 ps; 199.70 mW; drop 1.1119/0.9487%; 74684 placed and 9734 delay cells
+16_slice_memory_gates,crb_slice,signoff,74.5,0.0,8.2,31,0,3925.3,release 1.3: make signoff from a clean clone of 728cb57; SIGNOFF PASS; 28 checks; routed DEF byte for byte that of 6b25dc7; 23709 placed and 1485 delay cells; 37.31 mW; drop 0.1511/0.1360%
+16_slice_memory_gates,crb_top,signoff,27.3,0.0,5.6,87,0,12473.1,release 1.3: make signoff from a clean clone of 728cb57; SIGNOFF PASS; 29 checks; 17 of 20 steps (both clock skew steps and census targets failed); flat skew 69.7/60.5 ps; insertion 572.0 ps; 199.70 mW; drop 1.1119/0.9487%; 74684 placed and 9734 delay cells
+16_slice_memory_gates,crb_top,handoff,24.2,0.0,8.0,87,0,12473.1,make handoff and check-handoff in the release clone of 728cb57; flat figures; 29 files; manifest at 728cb57 with a clean tree; every read-back passes
