@@ -134,7 +134,8 @@ module crb_cpl_steer #(
 
   // TIMEOUT INJECTION
   // A timed-out read is folded in a cycle with no beat in the pin register.
-  // The ready output is dropped to make such a cycle, at most 16 in a row.
+  // The ready output stays low while a fold is offered, for at most 16
+  // cycles in a row, so that folds run one a cycle on a busy link.
   logic [4:0] low_run;
 
   assign inject       = !pin_valid && timeout_valid;
@@ -148,7 +149,7 @@ module crb_cpl_steer #(
       cpl_ready <= 1'b0;
       low_run   <= '0;
     end else begin
-      cpl_ready <= !(timeout_valid && !inject) || (!cpl_ready && low_run == 5'd15);
+      cpl_ready <= !timeout_valid || (!cpl_ready && low_run == 5'd15);
       low_run   <= cpl_ready ? 5'd0 : low_run + 5'd1;
     end
   end

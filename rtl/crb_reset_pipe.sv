@@ -22,8 +22,10 @@ module crb_reset_pipe #(
     end
   end
 
+  // The reset register also samples the pin, so every register, the port registers included, clears on the
+  // edge after a low sample and no port takes a transfer once the block is in reset.
   always_ff @(posedge clk) begin
-    rst <= ~released[DEPTH-2] | ~released[0];
+    rst <= ~released[DEPTH-2] | ~released[0] | ~core_rst_n;
   end
 
   // SLICE RESETS

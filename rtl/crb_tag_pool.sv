@@ -37,8 +37,8 @@ module crb_tag_pool #(
   localparam int WBITS   = $clog2(WINDOWS);
   localparam int TBITS   = $clog2(NUM_TAGS);
 
-  // The scan must see a tag at age 3 before its stamp wraps. Two bits hold
-  // while one sweep fits in the shortest tick period of 16 cycles.
+  // The scan must see a quarantined tag at age 3 before its stamp wraps. Two
+  // bits hold while one sweep fits in the shortest tick period of 16 cycles.
   localparam int SBITS = (WINDOWS <= 16) ? 2 : 3;
 
   localparam logic [16:0] SLOW_PERIOD = 17'd131070;  // twice the longest register value
@@ -51,7 +51,7 @@ module crb_tag_pool #(
   } tag_state_t;
 
   tag_state_t       state [NUM_TAGS];
-  logic [SBITS-1:0] stamp [NUM_TAGS];              // epoch at acceptance or fold; fold owed in PENDING
+  logic [SBITS-1:0] stamp [NUM_TAGS];              // epoch at acceptance or fold; in PENDING, fold owed and taken
 
   // PRESCALER AND EPOCH
   // The first three ticks after reset come at twice the longest period. Until
@@ -101,24 +101,29 @@ module crb_tag_pool #(
 
   assign epoch_next = epoch + SBITS'(tick);
 
-  // SCANNERS
-  // One window of tags is read each cycle and searched the next, so a
-  // window's state is never searched while its own update is in flight. The
-  // read also finds the tags that have reached age 3 and moves them on in
-  // the same cycle: a quarantined one to FREE, an outstanding one to PENDING
-  // with its fold owed.
-  logic [WBITS-1:0]  scan_window;
-  logic [WBITS-1:0]  search_window;
-  logic [WINDOW-1:0] free_bits;
-  logic [WINDOW-1:0] owed_bits;
-  logic              search_valid;
-  logic [WINDOW-1:0] usable;                       // free, or quarantine over
-  logic [WINDOW-1:0] owed;                         // timed out, fold not yet done
-  logic [WINDOW-1:0] expire_out;
-  logic [WINDOW-1:0] expire_quarantine;
+  // TAG CONDITIONS
+  // Outstanding tags are timed out in parallel, in the first cycle at age 3.
+  // A fold is owed from then until it is done, and waits until the fold queue
+  // takes it.
+  localparam int PADDED = WINDOWS * WINDOW;
+
+  logic [PADDED-1:0] usable;                       // free, or quarantine over
+  logic [PADDED-1:0] owed;                         // timed out, fold not yet done
+  logic [PADDED-1:0] waiting;                      // owed, not yet in the fold queue
+  logic [PADDED-1:0] quarantine_over;
+
+  // SCANNER
+  // One window of tags is read each cycle and searched for free tags the
+  // next, so a window's state is never searched while its own update is in
+  // flight. The read also frees the quarantined tags of the window that have
+  // reached age 3.
+  logic [WBITS-1:0]   scan_window;
+  logic [WBITS-1:0]   search_window;
+  logic [WINDOW-1:0]  free_bits;
+  logic               search_valid;
   logic [WINDOWS-1:0] window_hot;
-  logic              skip_pending;
-  logic [8:0]        skip_tag;
+  logic               skip_pending;
+  logic [8:0]         skip_tag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -131,22 +136,6 @@ module crb_tag_pool #(
   end
 
   always_comb begin
-    for (int p = 0; p < WINDOW; p++) begin
-      tag_state_t       position_state;
-      logic [SBITS-1:0] position_stamp;
-      logic             aged;
-      int               index;
-
-      index          = 32'(scan_window) * WINDOW + p;
-      position_state = (index < NUM_TAGS) ? state[index] : PENDING;
-      position_stamp = (index < NUM_TAGS) ? stamp[index] : '0;
-      aged           = (epoch - position_stamp) >= SBITS'(3) && !(skip_pending && 32'(skip_tag) == index);
-
-      usable[p]            = position_state == FREE || (position_state == QUARANTINE && aged);
-      owed[p]              = (position_state == OUTSTANDING && aged) || (position_state == PENDING && position_stamp[0]);
-      expire_out[p]        = position_state == OUTSTANDING && aged;
-      expire_quarantine[p] = position_state == QUARANTINE && aged;
-    end
     for (int w = 0; w < WINDOWS; w++) begin
       window_hot[w] = scan_window == WBITS'(w);
     end
@@ -154,8 +143,7 @@ module crb_tag_pool #(
 
   always_ff @(posedge clk) begin
     search_window <= scan_window;
-    free_bits     <= reset_hold ? '0 : usable;
-    owed_bits     <= owed;
+    free_bits     <= reset_hold ? '0 : usable[32'(scan_window) * WINDOW +: WINDOW];
   end
 
   // ISSUE QUEUES
@@ -168,6 +156,7 @@ module crb_tag_pool #(
   logic [1:0]       offer;
   logic             prefer_bank;
   logic             issue_bank;
+  logic             folds_owed;
 
   for (genvar b = 0; b < 2; b++) begin : g_issue
     logic [15:0] bank_free;
@@ -209,7 +198,9 @@ module crb_tag_pool #(
   end
 
   assign issue_bank = offer[prefer_bank] ? prefer_bank : !prefer_bank;
-  assign tag_ready  = offer != 2'b00;
+  // No tag is issued while a fold is owed, so that on a link that never
+  // idles the timeouts cannot outrun the folds.
+  assign tag_ready  = offer != 2'b00 && !folds_owed;
   assign tag_index  = queue_tag[issue_bank][0];
 
   always_ff @(posedge clk) begin
@@ -220,40 +211,70 @@ module crb_tag_pool #(
     end
   end
 
-  // TIMEOUT QUEUE
-  // A find comes from a window read one cycle earlier, so it can still show
-  // the tag taken in this cycle or the last one; such a find is skipped.
-  logic [4:0] owed_position;
-  logic [8:0] owed_tag;
-  logic       owed_found;
-  logic       taken_last;
-  logic [8:0] taken_tag;
+  // FOLD QUEUE
+  // The lowest window with waiting tags is chosen one cycle ahead. When the
+  // drain register runs empty, every waiting tag of that window moves into
+  // it at once, and the drain register feeds the timeout register one tag a
+  // cycle. A window chosen in the cycle of its capture is left out, because
+  // its tags still look waiting until the edge.
+  logic [WINDOWS-1:0] window_waiting;
+  logic [WINDOWS-1:0] window_candidate;
+  logic [WBITS-1:0]   next_window;
+  logic               next_valid;
+  logic [WINDOW-1:0]  drain_bits;
+  logic [WBITS-1:0]   drain_window;
+  logic [4:0]         drain_position;
+  logic [WINDOW-1:0]  drain_rest;
+  logic               load;
+  logic               capture;
 
   always_comb begin
-    owed_position = '0;
-    for (int p = WINDOW - 1; p >= 0; p--) begin
-      if (owed_bits[p]) owed_position = 5'(p);
+    for (int w = 0; w < WINDOWS; w++) begin
+      window_waiting[w]   = waiting[w * WINDOW +: WINDOW] != '0;
+      window_candidate[w] = window_waiting[w] && !(capture && next_window == WBITS'(w));
     end
   end
-
-  assign owed_tag   = 9'({search_window, owed_position});
-  assign owed_found = search_valid && owed_bits != '0 &&
-                      !(timeout_take && owed_tag == timeout_tag) &&
-                      !(taken_last && owed_tag == taken_tag);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      timeout_valid <= 1'b0;
-      taken_last    <= 1'b0;
+      next_valid <= 1'b0;
     end else begin
-      taken_last <= timeout_take;
-      if (timeout_take || !timeout_valid) timeout_valid <= owed_found;
+      next_valid <= window_candidate != '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (timeout_take || !timeout_valid) timeout_tag <= owed_tag;
-    if (timeout_take) taken_tag <= timeout_tag;
+    for (int w = WINDOWS - 1; w >= 0; w--) begin
+      if (window_candidate[w]) next_window <= WBITS'(w);
+    end
+  end
+
+  always_comb begin
+    drain_position = '0;
+    for (int p = WINDOW - 1; p >= 0; p--) begin
+      if (drain_bits[p]) drain_position = 5'(p);
+    end
+  end
+
+  assign load       = timeout_take || !timeout_valid;
+  assign drain_rest = load ? drain_bits & ~(WINDOW'(1) << drain_position) : drain_bits;
+  assign capture    = next_valid && drain_rest == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_bits    <= '0;
+      timeout_valid <= 1'b0;
+      folds_owed    <= 1'b0;
+    end else begin
+      drain_bits    <= capture ? waiting[32'(next_window) * WINDOW +: WINDOW] : drain_rest;
+      if (load) timeout_valid <= drain_bits != '0;
+      folds_owed    <= window_waiting != '0 || drain_bits != '0 || timeout_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) drain_window <= next_window;
+    if (load) timeout_tag <= 9'({drain_window, drain_position});
   end
 
   // LOOKUP
@@ -337,6 +358,8 @@ module crb_tag_pool #(
     logic fold_hit;
     logic out_hit;
     logic over_hit;
+    logic capture_hit;
+    logic aged;
 
     assign reserve_hit = reserve_upper[t / 16] && reserve_position[t % 2][3] == ((t / 2) % 16 >= 8) &&
                          reserve_lower[t % 2][(t / 2) % 8];
@@ -344,8 +367,15 @@ module crb_tag_pool #(
     assign free_hit    = free_upper[t / 16] && free_lower[t % 16];
     assign skip_hit    = skip_upper[t / 16] && skip_lower[t % 16];
     assign fold_hit    = fold_upper[t / 16] && fold_lower[t % 16];
-    assign out_hit     = window_hot[t / WINDOW] && expire_out[t % WINDOW];
-    assign over_hit    = window_hot[t / WINDOW] && expire_quarantine[t % WINDOW];
+    assign aged        = (epoch - stamp[t]) >= SBITS'(3);
+    assign out_hit     = state[t] == OUTSTANDING && aged && !skip_hit;
+    assign over_hit    = window_hot[t / WINDOW] && quarantine_over[t];
+    assign capture_hit = capture && next_window == WBITS'(t / WINDOW) && waiting[t];
+
+    assign usable[t]          = state[t] == FREE || (state[t] == QUARANTINE && aged);
+    assign quarantine_over[t] = state[t] == QUARANTINE && aged;
+    assign owed[t]            = state[t] == PENDING && stamp[t][0];
+    assign waiting[t]         = owed[t] && !stamp[t][1];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -372,8 +402,17 @@ module crb_tag_pool #(
         stamp[t] <= epoch - SBITS'(2);
       end else if (out_hit) begin
         stamp[t] <= SBITS'(1);
+      end else if (capture_hit) begin
+        stamp[t] <= SBITS'(3);
       end
     end
+  end
+
+  for (genvar t = NUM_TAGS; t < PADDED; t++) begin : g_padding
+    assign usable[t]          = 1'b0;
+    assign quarantine_over[t] = 1'b0;
+    assign owed[t]            = 1'b0;
+    assign waiting[t]         = 1'b0;
   end
 
 endmodule
