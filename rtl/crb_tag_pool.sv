@@ -51,7 +51,7 @@ module crb_tag_pool #(
   } tag_state_t;
 
   tag_state_t       state [NUM_TAGS];
-  logic [SBITS-1:0] stamp [NUM_TAGS];              // epoch at acceptance or fold; in PENDING, fold owed and taken
+  logic [SBITS-1:0] stamp [NUM_TAGS];              // epoch at acceptance or fold; in PENDING, the fold's progress
 
   // PRESCALER AND EPOCH
   // The first three ticks after reset come at twice the longest period. Until
@@ -103,14 +103,19 @@ module crb_tag_pool #(
 
   // TAG CONDITIONS
   // Outstanding tags are timed out in parallel, in the first cycle at age 3.
-  // A fold is owed from then until it is done, and waits until the fold queue
-  // takes it.
+  // A fold is owed from then until it is done. Tags that time out while
+  // earlier ones still wait for the fold queue are deferred, and move up
+  // together once no tag waits, so folds follow the order of their ticks. In
+  // PENDING the stamp is 0 for an issued tag, 1 while its fold waits, 2 while
+  // it is deferred and 3 once it is in the fold queue.
   localparam int PADDED = WINDOWS * WINDOW;
 
   logic [PADDED-1:0] usable;                       // free, or quarantine over
   logic [PADDED-1:0] owed;                         // timed out, fold not yet done
-  logic [PADDED-1:0] waiting;                      // owed, not yet in the fold queue
+  logic [PADDED-1:0] waiting;                      // owed, next for the fold queue
+  logic [PADDED-1:0] deferred;                     // owed, behind the waiting ones
   logic [PADDED-1:0] quarantine_over;
+  logic              none_waiting;
 
   // SCANNER
   // One window of tags is read each cycle and searched for free tags the
@@ -216,11 +221,17 @@ module crb_tag_pool #(
   // drain register runs empty, every waiting tag of that window moves into
   // it at once, and the drain register feeds the timeout register one tag a
   // cycle. A window chosen in the cycle of its capture is left out, because
-  // its tags still look waiting until the edge.
+  // its tags still look waiting until the edge. Once no other window waits,
+  // a window of deferred tags is chosen, so that their move up costs no
+  // cycle.
   logic [WINDOWS-1:0] window_waiting;
+  logic [WINDOWS-1:0] window_deferred;
+  logic [WINDOWS-1:0] window_left;
   logic [WINDOWS-1:0] window_candidate;
   logic [WBITS-1:0]   next_window;
   logic               next_valid;
+  logic               next_deferred;               // the chosen window's tags may still be deferred
+  logic [PADDED-1:0]  capturable;
   logic [WINDOW-1:0]  drain_bits;
   logic [WBITS-1:0]   drain_window;
   logic [4:0]         drain_position;
@@ -228,18 +239,30 @@ module crb_tag_pool #(
   logic               load;
   logic               capture;
 
+  assign none_waiting = window_waiting == '0;
+  assign capturable   = next_deferred ? waiting | deferred : waiting;
+
   always_comb begin
     for (int w = 0; w < WINDOWS; w++) begin
-      window_waiting[w]   = waiting[w * WINDOW +: WINDOW] != '0;
-      window_candidate[w] = window_waiting[w] && !(capture && next_window == WBITS'(w));
+      window_waiting[w]  = waiting[w * WINDOW +: WINDOW] != '0;
+      window_deferred[w] = deferred[w * WINDOW +: WINDOW] != '0;
+      window_left[w]     = window_waiting[w] && !(capture && next_window == WBITS'(w));
+    end
+    window_candidate = window_left;
+    if (window_left == '0) begin
+      for (int w = 0; w < WINDOWS; w++) begin
+        window_candidate[w] = window_deferred[w] && !(capture && next_deferred && next_window == WBITS'(w));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      next_valid <= 1'b0;
+      next_valid    <= 1'b0;
+      next_deferred <= 1'b0;
     end else begin
-      next_valid <= window_candidate != '0;
+      next_valid    <= window_candidate != '0;
+      next_deferred <= window_left == '0;
     end
   end
 
@@ -266,9 +289,9 @@ module crb_tag_pool #(
       timeout_valid <= 1'b0;
       folds_owed    <= 1'b0;
     end else begin
-      drain_bits    <= capture ? waiting[32'(next_window) * WINDOW +: WINDOW] : drain_rest;
+      drain_bits    <= capture ? capturable[32'(next_window) * WINDOW +: WINDOW] : drain_rest;
       if (load) timeout_valid <= drain_bits != '0;
-      folds_owed    <= window_waiting != '0 || drain_bits != '0 || timeout_valid;
+      folds_owed    <= owed != '0;
     end
   end
 
@@ -359,6 +382,7 @@ module crb_tag_pool #(
     logic out_hit;
     logic over_hit;
     logic capture_hit;
+    logic promote_hit;
     logic aged;
 
     assign reserve_hit = reserve_upper[t / 16] && reserve_position[t % 2][3] == ((t / 2) % 16 >= 8) &&
@@ -370,12 +394,14 @@ module crb_tag_pool #(
     assign aged        = (epoch - stamp[t]) >= SBITS'(3);
     assign out_hit     = state[t] == OUTSTANDING && aged && !skip_hit;
     assign over_hit    = window_hot[t / WINDOW] && quarantine_over[t];
-    assign capture_hit = capture && next_window == WBITS'(t / WINDOW) && waiting[t];
+    assign capture_hit = capture && next_window == WBITS'(t / WINDOW) && capturable[t];
+    assign promote_hit = none_waiting && deferred[t];
 
     assign usable[t]          = state[t] == FREE || (state[t] == QUARANTINE && aged);
     assign quarantine_over[t] = state[t] == QUARANTINE && aged;
-    assign owed[t]            = state[t] == PENDING && stamp[t][0];
-    assign waiting[t]         = owed[t] && !stamp[t][1];
+    assign owed[t]            = state[t] == PENDING && stamp[t][1:0] != 2'b00;
+    assign waiting[t]         = state[t] == PENDING && stamp[t][1:0] == 2'b01;
+    assign deferred[t]        = state[t] == PENDING && stamp[t][1:0] == 2'b10;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -401,9 +427,9 @@ module crb_tag_pool #(
       end else if (skip_hit) begin
         stamp[t] <= epoch - SBITS'(2);
       end else if (out_hit) begin
-        stamp[t] <= SBITS'(1);
-      end else if (capture_hit) begin
-        stamp[t] <= SBITS'(3);
+        stamp[t] <= none_waiting ? SBITS'(1) : SBITS'(2);
+      end else if (capture_hit || promote_hit) begin
+        stamp[t] <= capture_hit ? SBITS'(3) : SBITS'(1);
       end
     end
   end
@@ -413,6 +439,7 @@ module crb_tag_pool #(
     assign quarantine_over[t] = 1'b0;
     assign owed[t]            = 1'b0;
     assign waiting[t]         = 1'b0;
+    assign deferred[t]        = 1'b0;
   end
 
 endmodule
