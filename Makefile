@@ -1,6 +1,7 @@
 include tools/tools.mk
 -include model/model.mk
 include tools/bench.mk
+include tools/round_trip.mk
 
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
