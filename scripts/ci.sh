@@ -27,6 +27,8 @@ step() {
 step "slice lock, design, bench, coverage, mutants" signoff run signoff/crb_slice.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/crb_slice_function
 step "top lock, design, bench, coverage, mutants" signoff run signoff/crb_top.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/crb_top_function
 step "unit benches" make unit-bench
+step "timeout folds" make timeout-fold
+step "ports in reset" make reset-ports
 
 # SLICE FLOW TO GLOBAL PLACEMENT
 step "slice flow and constraint checks" make ci-flow

@@ -34,6 +34,8 @@ step "top sign-off" signoff run signoff/crb_top.toml -j 4 --record --out build/s
 # OWN CHECKS
 step "four-state reset" make reset-x
 step "memory clock gates" make memory-gate
+step "timeout folds" make timeout-fold
+step "ports in reset" make reset-ports
 step "tag census" make tag-count
 step "south pins" make check-pins
 step "slice row and channels" make check-slice-row
