@@ -91,10 +91,10 @@ A tag is held for about the round trip of its read. At the default read
 size of 512 bytes the tags cover 128 KB in flight, far more than the 32 KB
 of reorder storage, so they never limit the rate. At a read size of 64 bytes
 they cover only 16 KB, and the block keeps 64 bytes per cycle only while the
-round trip stays under about 250 cycles. At the workload's round trip (reads
-answered 368 to 431 cycles after their post) the ``tags`` run measures 39.59
-bytes per cycle on ``cpl_`` and 39.28 on ``rel_`` at 64-byte reads (seed 1,
-release run), with about 247 of the 256 tags in flight.
+round trip stays under about 250 cycles. With reads answered 368 to 431
+cycles after their post the ``tags`` run measures 39.59 bytes per cycle on
+``cpl_`` and 39.28 on ``rel_`` at 64-byte reads (seed 1, release run), with
+about 247 of the 256 tags in flight.
 
 The tag quarantine rests on one rule for the system: every completion must
 arrive within ``5P`` cycles of its read's header, where
@@ -260,7 +260,8 @@ Reset
 ``core_rst_n`` is synchronous to ``core_clk`` and active low. It is sampled at
 the west pin and staged through six registers to every register of the
 block, the slices included. A single low sample is a full reset, since it
-clears every stage of the pipeline on the next edge. The ready outputs
+clears every stage of the pipeline on the next edge. Every valid and ready
+output is low from the edge after the low sample. The ready outputs
 (``dsc_ready``, ``cpl_ready``, ``cfg_in_ready``) rise together 6 cycles after
 the first edge that samples ``core_rst_n`` high, and the specification allows
 at most 8. After reset the block drops ``cpl_`` beats until the first beat
@@ -369,16 +370,23 @@ Known limits
 
 - ``NUM_TAGS`` is 256 (see Read tags and completion times), which keeps
   64-byte reads below full rate whenever the round trip exceeds about 250
-  cycles: 39.59 bytes per cycle on ``cpl_`` at the workload's round trip
-  (``tags`` run, seed 1, release run).
+  cycles: 39.59 bytes per cycle on ``cpl_`` with reads answered 368 to 431
+  cycles after their post (``tags`` run, seed 1, release run).
+- The 512 reorder lines carry the full rate only up to reads answered 385 to
+  448 cycles after their post, since a line is held from the pick of its
+  read to the return of its credit, about the round trip plus 95 cycles. At
+  the 500 ns round trip (468 to 531 cycles) the sustained workload reaches
+  58.95 bytes per cycle on ``cpl_`` and 58.91 on ``rel_`` (workload run at seed
+  1, RTL of 728cb57).
 - The block posts reads at two lines a cycle at most on average, so that a
   cold start does not leave lines queued for ``rel_`` (see the interface
-  specification, section Throughput and latency). With it the sustained
-  workload reaches 64.0000 bytes per cycle on ``cpl_`` and ``rel_`` at seeds
-  1 to 15, with no cycle lost on ``cpl_`` (RTL of a692718, whose function
-  releases 1.0 to 1.3 carry unchanged). Release 1.0's run gave the same at
-  seeds 1 to 5; release 1.3's sign-off runs seed 1 and reads 64 bytes per
-  cycle in and out with no idle completion cycle.
+  specification, section Throughput and latency). With it, and reads
+  answered 368 to 431 cycles after their post, the sustained workload reaches
+  64.0000 bytes per cycle on ``cpl_`` and ``rel_`` at seeds 1 to 15, with no
+  cycle lost on ``cpl_`` (RTL of a692718, whose function releases 1.0 to 1.3
+  carry unchanged). Release 1.0's run gave the same at seeds 1 to 5, and
+  release 1.3's sign-off run at seed 1 read 64 bytes per cycle in and out
+  with no idle completion cycle.
 - At full link load the block needs the traffic spread over the four slices,
   since one slice holds 128 of the 512 reorder lines.
 - Descriptors of 64 bytes run at about half rate, since the ring writer takes

@@ -24,9 +24,10 @@ edge.
 
 ``core_rst_n`` is active low and synchronous. It enters a reset pipeline, and
 the resulting internal reset reaches every register of the block, the slices
-included. While the internal reset is asserted:
+included. From the edge after a low sample of ``core_rst_n`` until the ready
+outputs rise again:
 
-- all ``valid`` and ``ready`` outputs are low,
+- all ``valid`` and ``ready`` outputs are low, so no port takes a transfer,
 - all descriptor slots, credits, queues, tags and ring states are cleared,
 - all tags are placed in quarantine (see `Tags and timeouts`_),
 - all rings are disabled and all registers return to their reset values.
@@ -40,11 +41,11 @@ together, at most 8 cycles after the first rising edge at which
 cycle. After reset, ``cpl_`` beats are dropped until the first beat with
 ``cpl_sop`` set, because the controller can be in the middle of a completion.
 
-A reset ends every transfer in progress. Valid outputs fall at once, so a
-descriptor on ``rel_`` can be cut without ``rel_eop``, a posted write or a read
-request offered but not accepted is withdrawn, and a configuration request
-not yet answered gets no response. The block's peers are expected to be reset
-with it.
+A reset ends every transfer in progress. Valid outputs fall on the edge after
+the low sample, so a descriptor on ``rel_`` can be cut without ``rel_eop``, a
+posted write or a read request offered but not accepted is withdrawn, and a
+configuration request not yet answered gets no response. The block's peers
+are expected to be reset with it.
 
 Mode ``shift`` holds ``scan_en`` at 1 and shifts the 16 scan chains from
 ``scan_in`` to ``scan_out``. In mode ``func`` ``scan_en`` is 0. The RTL ties
@@ -166,7 +167,8 @@ Descriptors
 -----------
 
 A descriptor asks for ``dsc_len`` bytes starting at host address
-``dsc_addr``. Any start address is legal. We number the 64-byte host lines
+``dsc_addr``. Any start address is legal, and a descriptor that runs past
+address ``2^64 - 1`` continues at address 0. We number the 64-byte host lines
 that a descriptor touches from 0: line 0 holds byte ``dsc_addr``, and a
 descriptor of length ``L`` at start offset ``s = dsc_addr[5:0]`` spans
 ``ceil((s + L) / 64)`` lines, at most 65. Line 64 is reached only by a
@@ -179,10 +181,11 @@ entry with the bad-length status when it reaches the head of its slice.
 
 Queue ``q`` belongs to slice ``q[1:0]``. Each slice has 64 descriptor slots,
 taken in posting order and freed when the descriptor retires, and a 128-line
-reorder buffer. ``dsc_ready`` may be low while the descriptor presented
+reorder buffer. Descriptors are placed in posting order. A descriptor that
 cannot be placed, because its slice has no free slot or its intake queue of
-four descriptors is full. A descriptor then blocks the ones behind it, even
-those for other slices.
+four descriptors is full, blocks the ones behind it, even those for other
+slices, and up to two descriptors accepted after it wait with it while
+``dsc_ready`` is low.
 
 Memory reads
 ------------
@@ -199,8 +202,9 @@ cycle, and after taking a read of ``L`` lines the scheduler takes the next no
 sooner than ``ceil(L/2)`` cycles later. Reads are therefore taken at two lines
 a cycle at most on average, and at most ``2(W - 1) + 8`` lines in any ``W``
 cycles (see Throughput and latency). The spacing holds between the cycles in
-which the scheduler takes reads. Up to two taken headers wait while
-``rq_rd_ready`` is low, and they can then leave in consecutive cycles.
+which the scheduler takes reads. Up to two taken headers wait behind the one
+offered on ``rq_rd_`` while ``rq_rd_ready`` is low, and they can then leave
+in consecutive cycles.
 
 A read header uses the 3 DW format when ``addr[63:32]`` is zero and the 4 DW
 format otherwise. ``rq_rd_hdr[31:0]`` holds DW0, ``[63:32]`` DW1,
@@ -267,8 +271,11 @@ at least ``2P`` and at most ``3P`` cycles after its header was accepted. A
 header accepted in the cycle of a tick times out exactly ``2P`` later. A tick
 skips a tag whose completion is between its first and last beat, so such a
 read times out one period later if that completion does not end it. The
-timed-out read is folded with an error within ``P`` cycles of its tick. Folds
-are done one at a time, in cycles with no completion beat. The tag goes into
+timed-out reads of a tick are folded with an error one at a time, in cycles
+with no completion beat, and no tag is issued while a fold is owed. A read is
+folded within ``P + 5`` cycles of its tick while ``cpl_`` offers no beat, and
+within ``5P/4 + 16`` cycles when ``cpl_`` offers a beat in every cycle, since
+one cycle in 17 then goes to the link. The tag goes into
 quarantine at age 0 when its fold is done, and a tick that finds a
 quarantined tag at age 2 frees it. A completion for a tag in quarantine is
 unexpected.
@@ -366,8 +373,9 @@ whatever its status. ``DROP_COUNTS.UNEXPECTED`` counts each dropped
 completion once, at its first beat. Beats dropped after reset before the
 first ``cpl_sop``, and beats past a read's last line, are not counted.
 
-``cpl_ready`` is high in every cycle after reset, except that the block may
-hold it low for up to 16 cycles in a row while it folds timed-out reads.
+``cpl_ready`` is high in every cycle after reset, except that the block holds
+it low while timed-out reads wait for their folds, for at most 16 cycles in a
+row.
 
 Release stream
 --------------
@@ -389,7 +397,8 @@ the same slice. The order among slices is free.
 Completion entries and rings
 ----------------------------
 
-When a descriptor retires (its last byte has been released, or it has a bad
+When a descriptor retires (its last byte has been read out of the reorder
+buffer, which can be before its beat is taken on ``rel_``, or it has a bad
 length and reaches the head of its slice) the block forms a 16-byte completion
 entry and writes it to ring ``q`` of the descriptor's queue.
 
@@ -432,14 +441,15 @@ written entries are zero. A line flushed with one, two or three entries is
 completed later by a write of the remaining slots, so the host never sees an
 entry twice or a stale entry with the current phase.
 
-An entry is formed when the ring writer takes it from its slice's entry
-queue, one to a few cycles after the slice offers it. A shared flush timer
-ticks every ``T = max(1, RING_FLUSH_TICK)`` cycles. A line whose first unsent
-entry was formed before a tick is sent at the next
-tick after that one, so between ``T + 1`` and ``2T`` cycles after the entry,
-plus the wait for ``rq_wr_ready`` and for other rings due at the same tick
-(lower ring numbers go first). Whether an entry formed in the cycle of a
-line's write goes into that write or the next is free.
+An entry is formed when the ring writer takes it from its slice's entry queue,
+one to a few cycles after the slice offers it, and later while writes wait for
+``rq_wr_ready``. A shared flush timer ticks every
+``T = max(1, RING_FLUSH_TICK)`` cycles. A line whose first unsent entry was
+formed before a tick is sent at the next tick after that one, so between
+``T + 1`` and ``2T`` cycles after the entry, plus the wait for ``rq_wr_ready``
+and for other rings due at the same tick (lower ring numbers go first).
+Whether an entry formed in the cycle of a line's write goes into that write or
+the next is free.
 
 The writes of one ring leave in entry order. Among rings the order is free.
 
@@ -490,7 +500,8 @@ marked by ``cfg_in_last``. Each request gets one response packet on
      - follows a read response with status 0
 
 A write request is two words and a read request is one word. A packet of
-another length, or with another opcode, gets status 2 and changes nothing.
+another length, or with another opcode, gets status 2 whatever its index and
+changes nothing.
 Response headers with status other than 0 have no data word. Reserved bits are
 written as zero and read as zero.
 
@@ -590,15 +601,17 @@ Throughput and latency
 
 The block accepts one completion beat and sends one release beat in each
 cycle. Each slice writes and releases up to one line per cycle. A reorder line
-is held from the post of its read until it is read out for release, so the 512
-lines of the four slices sustain the full rate while the round trip plus the
-reorder wait stays under about 480 cycles, and only while the traffic is spread
-over the slices, because one slice holds 128 lines. The sustained workload
+is held from the pick of its read until its credit is back at the read
+scheduler, about the round trip plus 95 cycles, so the 512 lines of the four
+slices sustain the full rate only up to reads returned 385 to 448 cycles
+after their post (417 on average), and only while the traffic is spread over
+the slices, because one slice holds 128 lines. The sustained workload
 therefore sends successive descriptors to slices 0, 1, 2, 3 in turn, with a
-random queue within each slice. Under that condition, with 4 KB descriptors at
-64-byte aligned addresses and reads returned 368 to 431 cycles after their post
-(400 on average, out of order within that 64-cycle window), the steady state
-reaches 64 bytes per cycle both in (``cpl_``) and out (``rel_``).
+random queue within each slice. With 4 KB descriptors at 64-byte aligned
+addresses and reads returned 468 to 531 cycles after their post (500 on
+average, out of order within that 64-cycle window), the steady state reaches
+58.95 bytes per cycle in (``cpl_``) and 58.91 out (``rel_``) in the workload
+run at seed 1 on the RTL of 728cb57.
 
 The post rate of two lines a cycle sets how a cold start fills the reorder
 lines. At the header rate of eight lines a cycle, the first 512 lines are
@@ -617,13 +630,13 @@ cycle, and single-line reads not at all. A stall on ``rel_ready`` or on line
 credits cannot be caught up, since credits return at the rate of ``rel_``.
 
 The steady state is measured over a window that starts once the first 16
-descriptors (four a slice) have been released, after the gap that the first
-wave of reads leaves one round trip later, and ends when the last descriptor
-is accepted. Bytes are counted at the pins (completion data bytes of accepted
-beats, and ``rel_keep`` bits of sent beats) and divided by the window's
-cycles. An unaligned 4 KB descriptor needs 65 completion beats for
-64 release beats, so a workload of unaligned descriptors cannot reach 64
-bytes per cycle on both streams at once.
+descriptors (four a slice) have been released, which is past the gap that the
+first wave of reads leaves one round trip later, and ends when the last
+descriptor is accepted. Bytes are counted at the pins (completion data bytes
+of accepted beats, and ``rel_keep`` bits of sent beats) and divided by the
+window's cycles. An unaligned 4 KB descriptor needs 65 completion beats for 64
+release beats, so a workload of unaligned descriptors cannot reach 64 bytes
+per cycle on both streams at once.
 
 The latency from a completion's last beat at the pins to the first released
 byte that the completion makes available at the pins is fixed and at most 16

@@ -312,10 +312,13 @@ Both use 5% OCV on cells and nets.
 ``core_rst_n`` is synchronous and active low. It is sampled by a register at
 its west pin and passes through a pipeline of six registers to every register
 of the block. Only the release is staged. A low sample clears every stage on
-the next edge, so the top's internal reset asserts one edge after the low
-sample. The slices take their reset from
-a tap of the top's pipeline and add two registers of their own, so the top
-and the four slices leave reset on the same edge.
+the next edge, and the internal reset register samples the pin as well, so the
+top's internal reset asserts on the edge of the low sample and every register
+of the top, the port registers included, clears on the next edge. The slices
+take their reset from a tap of the top's pipeline and add two registers of
+their own. They clear three edges after the top, which no port shows, and the
+top and the four slices leave reset on the same edge. The path from the pin
+to the internal reset register has the pin's input budget of 0.5 ns.
 
 .. list-table:: Reset release, counted from edge 0, the first edge that samples ``core_rst_n`` high
    :header-rows: 1
@@ -417,13 +420,14 @@ The rate target is 64 bytes a cycle in on ``cpl_`` and out on ``rel_``,
 measured by the bench's sustained workload against the specification's
 figures ``bench_cpl_bytes_per_cycle`` and ``bench_rel_bytes_per_cycle``.
 
-The ``workload`` run plays five workloads from cold starts, at the run's
-seed and the four after it, and prints the worst of each figure to four
-decimals with the most idle completion cycles of any window. With the read
-scheduler paced to two lines a cycle (a692718) it gives 64.0000 bytes per
-cycle on both streams and no idle completion cycle at seeds 1 to 15, and
-also in runs four and sixteen times longer at seeds 1 to 5 (bench of
-17dae4b). Before the pacing the same run gave 63.9571 on ``cpl_`` at worst.
+The ``workload`` run plays five workloads from cold starts, at the run's seed
+and the four after it, and prints the worst of each figure to four decimals
+with the most idle completion cycles of any window. With reads returned 368 to
+431 cycles after their post and the read scheduler paced to two lines a cycle
+(a692718), it gives 64.0000 bytes per cycle on both streams and no idle
+completion cycle at seeds 1 to 15, and also in runs four and sixteen times
+longer at seeds 1 to 5 (bench of 17dae4b). Before the pacing the same run gave
+63.9571 on ``cpl_`` at worst.
 
 Reorder lines against the round trip
   A line is held from the pick of its read until its credit reaches the
@@ -449,14 +453,20 @@ Reorder lines against the round trip
      * - read-out to the credit at the scheduler
        - 6
 
-  Since then the credit takes 3 cycles (b368e7b), and the host returns reads
-  2 cycles sooner, at the specification's 368 to 431 cycles (4b689f8). The
-  credit path is as short as the pin registers allow: the slice sends the
-  credit in the cycle of the line's memory read, and the splitter takes it
-  through one register and counts a credit that arrives in the cycle of a
-  pick. One slice holds only 128 lines, so the full rate needs traffic spread
-  over the four slices, and the workload sends successive descriptors to
-  slices 0 to 3 in turn.
+  Since then the credit takes 3 cycles (b368e7b), and the host returned reads
+  2 cycles sooner, at 368 to 431 cycles (4b689f8). The credit path is as short
+  as the pin registers allow: the slice sends the credit in the cycle of the
+  line's memory read, and the splitter takes it through one register and
+  counts a credit that arrives in the cycle of a pick. One slice holds only
+  128 lines, so the full rate needs traffic spread over the four slices, and
+  the workload sends successive descriptors to slices 0 to 3 in turn.
+
+  A line is held for about the round trip plus 95 cycles, so the 512 lines
+  carry the full rate only up to reads returned 385 to 448 cycles after
+  their post, and the 32 KB of reorder storage does not cover the 500 ns
+  round trip at full rate. With reads returned 468 to 531 cycles after their
+  post the workload run gives 58.95 bytes per cycle in and 58.91 out (seed 1,
+  RTL of 728cb57).
 
 Start-up queue and the post rate
   At full link load the read scheduler runs out of lines in every slice at
@@ -516,25 +526,28 @@ Start-up queue and the post rate
 
 Tags against the round trip
   A tag is held from the acceptance of its read header to the lookup of its
-  read's last completion, about the round trip plus 10 cycles. ``NUM_TAGS``
-  is 256 (see Size at first synthesis). With the default 512-byte reads a
-  read is posted every 8 cycles at full rate, so about 60 tags are in use,
-  and the 256 tags cover 128 KB in flight, far above the 32 KB of reorder
-  storage. With 64-byte reads one read is posted each cycle. The 256 tags
-  then cover only 16 KB, so full rate needs a round trip under about 250
-  cycles instead of the 500 or so that the reorder storage allows. At the
-  workload's round trip the ``tags`` run measures 39.59 bytes per cycle on
-  ``cpl_`` and 39.28 on ``rel_`` at 64-byte reads (seed 1, bench of
-  1a9c272), with about 247 of the 256 tags in flight. The pacing of posts
-  does not slow single-line reads.
+  read's last completion, about the round trip plus 10 cycles. ``NUM_TAGS`` is
+  256 (see Size at first synthesis). With the default 512-byte reads a read is
+  posted every 8 cycles at full rate, so about 60 tags are in use, and the 256
+  tags cover 128 KB in flight, far above the 32 KB of reorder storage. With
+  64-byte reads one read is posted each cycle. The 256 tags then cover only
+  16 KB, so full rate needs a round trip under about 250 cycles instead of the
+  417 or so that the reorder lines allow. With reads returned 368 to 431
+  cycles after their post the ``tags`` run measures 39.59 bytes per cycle on
+  ``cpl_`` and 39.28 on ``rel_`` at 64-byte reads (seed 1, bench of 1a9c272),
+  with about 247 of the 256 tags in flight. The pacing of posts does not slow
+  single-line reads.
 
 Slots against descriptor size
-  A slot is held from intake to retire, about 480 cycles plus the
-  descriptor's own lines. A descriptor of ``n`` lines enters every ``n``
-  cycles at full rate, so ``(480 + n) / n`` descriptors are in flight. For
-  4 KB descriptors that is about 9, for 128-byte ones 241, within the 256
-  slots of the four slices. For 64-byte descriptors it is 481, so they run
-  at about half rate. The ring writer takes one entry every two cycles in any
+  A slot is held from intake to retire, about the round trip plus 80 cycles
+  plus the descriptor's own lines, or about 480 cycles plus ``n`` with reads
+  returned 368 to 431 cycles after their post. A descriptor of ``n`` lines
+  enters every ``n`` cycles at full rate, so ``(480 + n) / n`` descriptors
+  are in flight. For 4 KB descriptors that is about 9, for 128-byte ones 241,
+  within the 256 slots of the four slices. At the 500 ns round trip 128-byte
+  descriptors need about 291 slots, so by this estimate the slots hold them to
+  about 88% of the full rate, which no run measures. For 64-byte
+  descriptors it is 481, so they run at about half rate. The ring writer takes one entry every two cycles in any
   ring order, which also limits 64-byte descriptors to half rate.
 
 Release grants
@@ -1040,6 +1053,16 @@ it.
   of that read, never between the beats of one. A line that is written but
   not yet folded counts as arrived in any slot but the head, so a fold in
   between could retire the slot under the completion.
+- Timeout folds. Up to ``P`` reads time out at one tick, one for each cycle
+  of the period in which their headers were accepted, while a completion
+  beat can arrive in every cycle. The tag pool therefore times out
+  every tag in the first cycle at age 3, all tags of a 32-tag window move
+  into a drain register at once, and the drain register offers one fold a
+  cycle, the first five cycles after the tick. While a fold waits,
+  ``cpl_ready`` is low for at most 16 cycles in a row, so a link that never
+  idles still leaves 16 fold cycles in 17. No tag is issued while a fold is
+  owed, because otherwise reads could time out faster than that and the wait
+  would grow with the tag count instead of the period.
 - Ring size. The block cannot see how far the host has read a ring, so it
   has no consumer index and does not check for overflow. The driver of the
   DMA read engine both posts the descriptors and consumes the entries, and it
@@ -1140,7 +1163,7 @@ two 256x34 banks hold 512 at most, so ``NUM_TAGS`` is 256 (commit ef9af82). At t
 reads the 256 tags cover 128 KB in flight, four times the 32 KB of reorder
 storage, so they never bind. At 64-byte reads they cover 16 KB, which keeps
 the full rate only while the round trip stays under about 250 cycles instead
-of 500 (see Throughput and latency).
+of about 417 (see Throughput and latency).
 
 The frozen outline (see Floorplan) rests on the synthesis of the frozen RTL
 (b368e7b). The die areas of both levels, 12,011.4 um2 for the slice and
@@ -1712,9 +1735,9 @@ Risks
   Start-up queue and the post rate). A cold start at the header rate lost 0
   to 21 completion cycles a run. No run measures a cold start of one- and
   two-line reads at full load, which the pacing slows least.
-- With 256 tags, 64-byte reads run at 39.59 bytes a cycle on ``cpl_`` at the
-  workload's round trip (``tags`` run). At 64-byte reads the two tag table
-  banks also run at full port load.
+- With 256 tags, 64-byte reads run at 39.59 bytes a cycle on ``cpl_`` with
+  reads returned 368 to 431 cycles after their post (``tags`` run). At
+  64-byte reads the two tag table banks also run at full port load.
 - The top synthesizes to 52,248 cells in release 1.2, 1,752 under the size
   check's bound of 54,000, so its RTL has little room to grow.
 - The slice's routed cells, taps and memories fill 58.4% of its core in
