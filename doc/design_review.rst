@@ -7,7 +7,8 @@ against the floorplan, budgets across the boundary and the corners, the clock
 and power plans, and the design's hazards. Cases SP-1 to SP-10 come from a
 review of the same kind of the specification's later changes, and MF-1 to
 MF-6 are the findings of the protocol models. MG-1 to MG-3 and RG-1 to
-RG-6 come from reviews of the memories' clock gates in releases 1.2 and 1.3.
+RG-6 come from reviews of the memories' clock gates in releases 1.2 and 1.3,
+and RT-1 to RT-6 from the review of the timeout folds and the reset edge.
 A fix stands in the
 Cymophane-CRB interface specification or in the Cymophane-CRB plan unless its
 case says otherwise.
@@ -642,3 +643,85 @@ no unit reads the tag table entry's spare bits. ``tests/memory_gate``,
 ``memory-gate-open``, ``reset-x`` and all twelve runs of the top's testbench
 passed on 6b25dc7 in this review. The fixes of RG-2 to RG-6 stand in the plan
 (sections Memories, Clocks reset and scan, and Clock tree, commit ec2be27).
+
+Review of the timeout folds and the reset edge
+----------------------------------------------
+
+The tag pool's fold queue, the hold of ``cpl_ready`` while folds wait, the
+pause of tag issue while a fold is owed, and the internal reset register that
+samples the pin were reviewed in the same way, from the plan and the
+specification alone. The review worked single and chained ticks at P = 16 and
+32 on idle and busy links, skips, releases and timeout changes, reads held by
+``rq_rd_ready``, one-edge and longer reset pulses, and the rate and slot
+figures at the 500 ns round trip, and found these cases.
+
+.. list-table:: Timeout fold and reset edge cases
+   :header-rows: 1
+   :widths: 30 9 33 28
+
+   * - case
+     - severity
+     - fix or reason
+     - runs
+   * - RT-1. A ``COMMAND.QUARANTINE_RELEASE`` restarts the prescaler, so at
+       P = 32 with a read accepted every cycle and the release 31 cycles
+       after a tick, 63 reads share one tick. With no beats their last fold
+       comes 67 cycles after it, against the stated ``P + 5``, and the first
+       of them times out 3.9P after its header, against "at most 3P". A lower
+       ``CPL_TIMEOUT`` does the same.
+     - serious for the specification
+     - The specification states both bounds, and the 3P, for ticks that come
+       P apart, and says that a release or a new ``CPL_TIMEOUT`` can put a
+       longer interval's reads on one tick. The release keeps its restart,
+       since software uses it when no completion can be on its way.
+     - None; no bench case changes the period while reads are outstanding.
+   * - RT-2. The plan times a tag out in the cycle after the tick and did not
+       say which wins there: a completion looked up then would, under the
+       same-cycle rule, keep a read at age 3 that no later tick times out.
+     - serious as written
+     - The plan and the specification now say that a lookup in the tick's own
+       cycle skips the tag and that one in the next cycle finds the read
+       timed out, and is unexpected.
+     - The tag pool's unit bench (same-cycle race, tag held across a tick).
+   * - RT-3. At most ``P + 1`` reads time out at one tick (one skipped the
+       tick before), and three ticks can each bring as many before the first
+       fold holds tag issue back. From a first fold 5 cycles after the tick,
+       ``P + 5`` then has no slack at all, and any cycle lost between windows
+       or at the move up of deferred tags breaks it.
+     - minor
+     - The plan says that the next window and the first window of deferred
+       tags are chosen a cycle ahead, and derives ``P + 7`` and about
+       ``1.19P + 10``. The specification states ``P + 8`` and ``5P/4 + 16``.
+     - ``tests/timeout_fold`` at P = 16, 32 and 64, which has no case with a
+       skip in the chain.
+   * - RT-4. A read whose completion is still in progress at the next tick
+       is skipped again, so "times out one period later" is false on a busy
+       link that stretches a completion over several ticks.
+     - minor
+     - The specification says that such a read times out at the first later
+       tick that finds none of its completions in progress.
+     - The tag pool's unit bench (tag held across a tick).
+   * - RT-5. If the internal reset register took only the pin and the last
+       stage, a one-edge pulse would release it for a cycle after the edge,
+       and the ready registers would load 1 inside the reset.
+     - minor
+     - The register keeps the pin register's term too, and the plan says so.
+     - ``tests/reset_ports``, whose 28 one-edge pulses check every valid and
+       ready output low until the block leaves reset.
+   * - RT-6. The plan's reorder line table adds to 498.7 cycles against its
+       stated average of 497.7.
+     - minor
+     - The plan says so. The trace is not kept, so the row that carries the
+       difference is not known.
+     - None.
+
+The review found no fault in the remaining points: tick order of the folds,
+the end of a chain once the issue pause takes hold, no starvation, the
+release while folds are owed or deferred, quarantine at least 5P after a
+header, the reset release edges of the top and the slices, and the rate and
+slot figures at the 500 ns round trip. Two points it could not settle from
+the documents are left to the layout: the place of the internal reset
+register, whose path from the pin has 0.5 ns, and the path from the pin
+register to the slice reset registers, up to about 360 um at ``u_slice3``.
+The release run's timing at both levels judges both.
+

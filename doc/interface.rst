@@ -266,23 +266,28 @@ tag is freed at the beat that carries the last line.
 
 A prescaler ticks every ``P = 16 * max(1, CPL_TIMEOUT)`` cycles. At each tick
 the age of every outstanding and quarantined tag goes up by one. A tick that
-finds an outstanding tag at age 2 times its read out, so a read times out
-at least ``2P`` and at most ``3P`` cycles after its header was accepted. A
-header accepted in the cycle of a tick times out exactly ``2P`` later. A tick
-skips a tag whose completion is between its first and last beat, so such a
-read times out one period later if that completion does not end it. The
-timed-out reads of a tick are folded with an error one at a time, in cycles
-with no completion beat, and no tag is issued while a fold is owed. A read is
-folded within ``P + 5`` cycles of its tick while ``cpl_`` offers no beat, and
-within ``5P/4 + 16`` cycles when ``cpl_`` offers a beat in every cycle, since
-one cycle in 17 then goes to the link. The tag goes into
-quarantine at age 0 when its fold is done, and a tick that finds a
-quarantined tag at age 2 frees it. A completion for a tag in quarantine is
-unexpected.
+finds an outstanding tag at age 2 times its read out, so while ticks come
+``P`` apart a read times out at least ``2P`` and at most ``3P`` cycles after
+its header was accepted. A header accepted in the cycle of a tick times out
+exactly ``2P`` later. A tick skips a tag whose completion is between its first
+and last beat, so such a read times out at the first later tick that finds
+none of its completions in progress, unless a completion ends it first.
+
+The timed-out reads are folded with an error one at a time, in the order of
+their ticks and in cycles with no completion beat, and no tag is issued while
+a fold is owed. While ticks come ``P`` apart a read is folded within ``P + 8``
+cycles of its tick while ``cpl_`` offers no beat, and within ``5P/4 + 16``
+cycles when ``cpl_`` offers a beat in every cycle, since one cycle in 17 then
+goes to the link. A ``COMMAND.QUARANTINE_RELEASE`` or a new ``CPL_TIMEOUT``
+can put the reads of a longer interval on one tick, and their folds still
+take a cycle each. The tag goes into quarantine at age 0 when its fold is
+done, and a tick that finds a quarantined tag at age 2 frees it. A completion
+for a tag in quarantine is unexpected.
 
 Freeing by completion and closing by timeout are one transition of the tag's
 state. If a completion is looked up in the cycle in which a tick would time
-out its tag, the completion wins and the timeout does nothing. Whichever comes
+out its tag, the completion wins and the timeout does nothing. A completion
+looked up in the next cycle comes too late and is unexpected. Whichever comes
 first, the other finds the tag no longer outstanding.
 
 After reset every tag is in quarantine, and the first three ticks come at

@@ -312,9 +312,11 @@ Both use 5% OCV on cells and nets.
 ``core_rst_n`` is synchronous and active low. It is sampled by a register at
 its west pin and passes through a pipeline of six registers to every register
 of the block. Only the release is staged. A low sample clears every stage on
-the next edge, and the internal reset register samples the pin as well, so the
-top's internal reset asserts on the edge of the low sample and every register
-of the top, the port registers included, clears on the next edge. The slices
+the next edge, and the internal reset register samples the pin as well as the
+pin register and the last stage, so the top's internal reset asserts on the
+edge of the low sample, stays asserted through the staged release after a
+one-edge pulse, and every register of the top, the port registers included,
+clears on the next edge. The slices
 take their reset from a tap of the top's pipeline and add two registers of
 their own. They clear three edges after the top, which no port shows, and the
 top and the four slices leave reset on the same edge. The path from the pin
@@ -452,6 +454,10 @@ Reorder lines against the round trip
        - 48.5
      * - read-out to the credit at the scheduler
        - 6
+
+  The rows as recorded add to 498.7 cycles, one more than the measured
+  average. The trace is not kept, so the row that carries the difference is
+  not known.
 
   Since then the credit takes 3 cycles (b368e7b), and the host returned reads
   2 cycles sooner, at 368 to 431 cycles (4b689f8). The credit path is as short
@@ -1053,16 +1059,26 @@ it.
   of that read, never between the beats of one. A line that is written but
   not yet folded counts as arrived in any slot but the head, so a fold in
   between could retire the slot under the completion.
-- Timeout folds. Up to ``P`` reads time out at one tick, one for each cycle
-  of the period in which their headers were accepted, while a completion
-  beat can arrive in every cycle. The tag pool therefore times out
-  every tag in the first cycle at age 3, all tags of a 32-tag window move
-  into a drain register at once, and the drain register offers one fold a
-  cycle, the first five cycles after the tick. While a fold waits,
-  ``cpl_ready`` is low for at most 16 cycles in a row, so a link that never
-  idles still leaves 16 fold cycles in 17. No tag is issued while a fold is
-  owed, because otherwise reads could time out faster than that and the wait
-  would grow with the tag count instead of the period.
+- Timeout folds. A tick times out at most ``P + 1`` reads while ticks come
+  ``P`` apart: the ``P`` accepted in one period and one that the tick before
+  skipped. A completion beat can arrive in every cycle. The tag pool
+  therefore times out every tag in the cycle after the tick, all waiting
+  tags of a 32-tag window move into a drain register at once, and the drain
+  register offers one fold a cycle, the first five cycles after the tick.
+  The next window is chosen a cycle ahead, so no cycle is lost between
+  windows. Tags that time out while earlier ones still wait are deferred and
+  move up together once none waits, so folds keep the order of their ticks,
+  and the first window of deferred tags is also chosen a cycle ahead. While
+  a fold waits, ``cpl_ready`` is low for at most 16 cycles in a row, so a
+  link that never idles still leaves 16 fold cycles in 17. No tag is issued
+  while a fold is owed, because otherwise reads could time out faster than
+  that and the wait would grow with the tag count instead of the period.
+  Before the first fold holds the issue back, three ticks can bring ``P + 1``
+  reads each. Their last fold then comes ``P + 7`` cycles after its tick on
+  an idle link, and about ``1.19P + 10`` cycles after it on a link that
+  never idles, so the specification states ``P + 8`` and ``5P/4 + 16``. A
+  lookup in the tick's own cycle skips the tag, and from the next cycle a
+  lookup finds the read timed out.
 - Ring size. The block cannot see how far the host has read a ring, so it
   has no consumer index and does not check for overflow. The driver of the
   DMA read engine both posts the descriptors and consumes the entries, and it

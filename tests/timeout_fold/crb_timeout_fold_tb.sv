@@ -9,7 +9,7 @@ module crb_timeout_fold_tb #(
   // Cycles from a read's timeout tick to its fold, on a link with no completion beat and on one that offers a beat
   // in every cycle.
   function automatic int fold_bound_idle(int period);
-    return period + 5;
+    return period + 8;
   endfunction
 
   function automatic int fold_bound_busy(int period);
