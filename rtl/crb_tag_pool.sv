@@ -51,7 +51,7 @@ module crb_tag_pool #(
   } tag_state_t;
 
   tag_state_t       state [NUM_TAGS];
-  logic [SBITS-1:0] stamp [NUM_TAGS];              // epoch at acceptance or fold; in PENDING, the fold's progress
+  logic [SBITS-1:0] stamp [NUM_TAGS];              // epoch at acceptance or fold; fold owed in PENDING
 
   // PRESCALER AND EPOCH
   // The first three ticks after reset come at twice the longest period. Until
@@ -101,21 +101,10 @@ module crb_tag_pool #(
 
   assign epoch_next = epoch + SBITS'(tick);
 
-  // TAG CONDITIONS
-  // Outstanding tags are timed out in parallel, in the first cycle at age 3.
-  // A fold is owed from then until it is done. Tags that time out while
-  // earlier ones still wait for the fold queue are deferred, and move up
-  // together once no tag waits, so folds follow the order of their ticks. In
-  // PENDING the stamp is 0 for an issued tag, 1 while its fold waits, 2 while
-  // it is deferred and 3 once it is in the fold queue.
-  localparam int PADDED = WINDOWS * WINDOW;
+  // Outstanding tags time out in parallel, in the first cycle at age 3.
+  logic [SBITS-1:0] expiring_stamp;
 
-  logic [PADDED-1:0] usable;                       // free, or quarantine over
-  logic [PADDED-1:0] owed;                         // timed out, fold not yet done
-  logic [PADDED-1:0] waiting;                      // owed, next for the fold queue
-  logic [PADDED-1:0] deferred;                     // owed, behind the waiting ones
-  logic [PADDED-1:0] quarantine_over;
-  logic              none_waiting;
+  assign expiring_stamp = epoch - SBITS'(3);
 
   // SCANNER
   // One window of tags is read each cycle and searched for free tags the
@@ -126,6 +115,8 @@ module crb_tag_pool #(
   logic [WBITS-1:0]   search_window;
   logic [WINDOW-1:0]  free_bits;
   logic               search_valid;
+  logic [WINDOW-1:0]  usable;                      // free, or quarantine over
+  logic [WINDOW-1:0]  expire_quarantine;
   logic [WINDOWS-1:0] window_hot;
   logic               skip_pending;
   logic [8:0]         skip_tag;
@@ -141,6 +132,20 @@ module crb_tag_pool #(
   end
 
   always_comb begin
+    for (int p = 0; p < WINDOW; p++) begin
+      tag_state_t       position_state;
+      logic [SBITS-1:0] position_stamp;
+      logic             aged;
+      int               index;
+
+      index          = 32'(scan_window) * WINDOW + p;
+      position_state = (index < NUM_TAGS) ? state[index] : PENDING;
+      position_stamp = (index < NUM_TAGS) ? stamp[index] : '0;
+      aged           = (epoch - position_stamp) >= SBITS'(3);
+
+      usable[p]            = position_state == FREE || (position_state == QUARANTINE && aged);
+      expire_quarantine[p] = position_state == QUARANTINE && aged;
+    end
     for (int w = 0; w < WINDOWS; w++) begin
       window_hot[w] = scan_window == WBITS'(w);
     end
@@ -148,7 +153,7 @@ module crb_tag_pool #(
 
   always_ff @(posedge clk) begin
     search_window <= scan_window;
-    free_bits     <= reset_hold ? '0 : usable[32'(scan_window) * WINDOW +: WINDOW];
+    free_bits     <= reset_hold ? '0 : usable;
   end
 
   // ISSUE QUEUES
@@ -217,60 +222,33 @@ module crb_tag_pool #(
   end
 
   // FOLD QUEUE
-  // The lowest window with waiting tags is chosen one cycle ahead. When the
-  // drain register runs empty, every waiting tag of that window moves into
-  // it at once, and the drain register feeds the timeout register one tag a
-  // cycle. A window chosen in the cycle of its capture is left out, because
-  // its tags still look waiting until the edge. Once no other window waits,
-  // a window of deferred tags is chosen, so that their move up costs no
+  // A window with new timeouts is marked current, or later while other
+  // windows are current, and the later ones become current once none is, so
+  // the folds keep the order of their ticks window by window. The lowest
+  // current window is chosen a cycle ahead, or the lowest later one when no
+  // other is current. When the drain register runs empty, every owed tag of
+  // the chosen window moves into it at once, except those already on their
+  // way to the fold, and the drain feeds the timeout register one tag a
   // cycle.
-  logic [WINDOWS-1:0] window_waiting;
-  logic [WINDOWS-1:0] window_deferred;
-  logic [WINDOWS-1:0] window_left;
-  logic [WINDOWS-1:0] window_candidate;
+  localparam int PADDED = WINDOWS * WINDOW;
+
+  logic [PADDED-1:0]  owed;                        // timed out, fold not yet done
+  logic [PADDED-1:0]  expired;                     // times out in this cycle
+  logic [WINDOWS-1:0] window_expired;
+  logic [WINDOWS-1:0] window_current;
+  logic [WINDOWS-1:0] window_later;
+  logic [WINDOWS-1:0] captured;
+  logic [WINDOWS-1:0] current_left;
+  logic [WINDOWS-1:0] candidate;
   logic [WBITS-1:0]   next_window;
   logic               next_valid;
-  logic               next_deferred;               // the chosen window's tags may still be deferred
-  logic [PADDED-1:0]  capturable;
   logic [WINDOW-1:0]  drain_bits;
   logic [WBITS-1:0]   drain_window;
   logic [4:0]         drain_position;
   logic [WINDOW-1:0]  drain_rest;
+  logic [WINDOW-1:0]  held;                        // tags of the chosen window already on their way
   logic               load;
   logic               capture;
-
-  assign none_waiting = window_waiting == '0;
-  assign capturable   = next_deferred ? waiting | deferred : waiting;
-
-  always_comb begin
-    for (int w = 0; w < WINDOWS; w++) begin
-      window_waiting[w]  = waiting[w * WINDOW +: WINDOW] != '0;
-      window_deferred[w] = deferred[w * WINDOW +: WINDOW] != '0;
-      window_left[w]     = window_waiting[w] && !(capture && next_window == WBITS'(w));
-    end
-    window_candidate = window_left;
-    if (window_left == '0) begin
-      for (int w = 0; w < WINDOWS; w++) begin
-        window_candidate[w] = window_deferred[w] && !(capture && next_deferred && next_window == WBITS'(w));
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      next_valid    <= 1'b0;
-      next_deferred <= 1'b0;
-    end else begin
-      next_valid    <= window_candidate != '0;
-      next_deferred <= window_left == '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int w = WINDOWS - 1; w >= 0; w--) begin
-      if (window_candidate[w]) next_window <= WBITS'(w);
-    end
-  end
 
   always_comb begin
     drain_position = '0;
@@ -283,15 +261,52 @@ module crb_tag_pool #(
   assign drain_rest = load ? drain_bits & ~(WINDOW'(1) << drain_position) : drain_bits;
   assign capture    = next_valid && drain_rest == '0;
 
+  always_comb begin
+    for (int w = 0; w < WINDOWS; w++) begin
+      window_expired[w] = expired[w * WINDOW +: WINDOW] != '0;
+    end
+    captured     = capture ? WINDOWS'(1) << next_window : '0;
+    current_left = window_current & ~captured;
+    candidate    = (current_left != '0) ? current_left : window_later & ~captured;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_current <= '0;
+      window_later   <= '0;
+      next_valid     <= 1'b0;
+    end else begin
+      if (current_left == '0) begin
+        window_current <= (window_later & ~captured) | window_expired;
+        window_later   <= '0;
+      end else begin
+        window_current <= current_left;
+        window_later   <= (window_later & ~captured) | (window_expired & ~current_left);
+      end
+      next_valid <= candidate != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int w = WINDOWS - 1; w >= 0; w--) begin
+      if (candidate[w]) next_window <= WBITS'(w);
+    end
+  end
+
+  always_comb begin
+    held = (drain_window == next_window) ? drain_bits : '0;
+    if (timeout_valid && timeout_tag[8:5] == 4'(next_window)) held[timeout_tag[4:0]] = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_bits    <= '0;
       timeout_valid <= 1'b0;
       folds_owed    <= 1'b0;
     end else begin
-      drain_bits    <= capture ? capturable[32'(next_window) * WINDOW +: WINDOW] : drain_rest;
+      drain_bits    <= capture ? owed[32'(next_window) * WINDOW +: WINDOW] & ~held : drain_rest;
       if (load) timeout_valid <= drain_bits != '0;
-      folds_owed    <= owed != '0;
+      folds_owed    <= (window_current | window_later) != '0 || drain_bits != '0 || timeout_valid;
     end
   end
 
@@ -381,9 +396,6 @@ module crb_tag_pool #(
     logic fold_hit;
     logic out_hit;
     logic over_hit;
-    logic capture_hit;
-    logic promote_hit;
-    logic aged;
 
     assign reserve_hit = reserve_upper[t / 16] && reserve_position[t % 2][3] == ((t / 2) % 16 >= 8) &&
                          reserve_lower[t % 2][(t / 2) % 8];
@@ -391,17 +403,11 @@ module crb_tag_pool #(
     assign free_hit    = free_upper[t / 16] && free_lower[t % 16];
     assign skip_hit    = skip_upper[t / 16] && skip_lower[t % 16];
     assign fold_hit    = fold_upper[t / 16] && fold_lower[t % 16];
-    assign aged        = (epoch - stamp[t]) >= SBITS'(3);
-    assign out_hit     = state[t] == OUTSTANDING && aged && !skip_hit;
-    assign over_hit    = window_hot[t / WINDOW] && quarantine_over[t];
-    assign capture_hit = capture && next_window == WBITS'(t / WINDOW) && capturable[t];
-    assign promote_hit = none_waiting && deferred[t];
+    assign out_hit     = state[t] == OUTSTANDING && stamp[t] == expiring_stamp && !skip_hit;
+    assign over_hit    = window_hot[t / WINDOW] && expire_quarantine[t % WINDOW];
 
-    assign usable[t]          = state[t] == FREE || (state[t] == QUARANTINE && aged);
-    assign quarantine_over[t] = state[t] == QUARANTINE && aged;
-    assign owed[t]            = state[t] == PENDING && stamp[t][1:0] != 2'b00;
-    assign waiting[t]         = state[t] == PENDING && stamp[t][1:0] == 2'b01;
-    assign deferred[t]        = state[t] == PENDING && stamp[t][1:0] == 2'b10;
+    assign expired[t] = out_hit;
+    assign owed[t]    = state[t] == PENDING && stamp[t][0];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -427,19 +433,14 @@ module crb_tag_pool #(
       end else if (skip_hit) begin
         stamp[t] <= epoch - SBITS'(2);
       end else if (out_hit) begin
-        stamp[t] <= none_waiting ? SBITS'(1) : SBITS'(2);
-      end else if (capture_hit || promote_hit) begin
-        stamp[t] <= capture_hit ? SBITS'(3) : SBITS'(1);
+        stamp[t] <= SBITS'(1);
       end
     end
   end
 
   for (genvar t = NUM_TAGS; t < PADDED; t++) begin : g_padding
-    assign usable[t]          = 1'b0;
-    assign quarantine_over[t] = 1'b0;
-    assign owed[t]            = 1'b0;
-    assign waiting[t]         = 1'b0;
-    assign deferred[t]        = 1'b0;
+    assign expired[t] = 1'b0;
+    assign owed[t]    = 1'b0;
   end
 
 endmodule
