@@ -689,9 +689,12 @@ figures at the 500 ns round trip, and found these cases.
        ``P + 5`` then has no slack at all, and any cycle lost between windows
        or at the move up of deferred tags breaks it.
      - minor
-     - The plan says that the next window and the first window of deferred
-       tags are chosen a cycle ahead, and derives ``P + 7`` and about
-       ``1.19P + 10``. The specification states ``P + 8`` and ``5P/4 + 16``.
+     - The plan says that the next window is chosen a cycle ahead, also at
+       the move from later to current windows. The order is kept by window,
+       since tag-by-tag classes did not fit the top's size limit, so a read
+       can also wait behind the next tick's reads in earlier windows. The
+       specification states ``2P + 16`` and ``9P/4 + 16``, and the plan
+       derives them (section Protocol decisions, Fold bound).
      - ``tests/timeout_fold`` at P = 16, 32 and 64, which has no case with a
        skip in the chain.
    * - RT-4. A read whose completion is still in progress at the next tick

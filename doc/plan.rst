@@ -1062,23 +1062,32 @@ it.
 - Timeout folds. A tick times out at most ``P + 1`` reads while ticks come
   ``P`` apart: the ``P`` accepted in one period and one that the tick before
   skipped. A completion beat can arrive in every cycle. The tag pool
-  therefore times out every tag in the cycle after the tick, all waiting
-  tags of a 32-tag window move into a drain register at once, and the drain
-  register offers one fold a cycle, the first five cycles after the tick.
-  The next window is chosen a cycle ahead, so no cycle is lost between
-  windows. Tags that time out while earlier ones still wait are deferred and
-  move up together once none waits, so folds keep the order of their ticks,
-  and the first window of deferred tags is also chosen a cycle ahead. While
-  a fold waits, ``cpl_ready`` is low for at most 16 cycles in a row, so a
-  link that never idles still leaves 16 fold cycles in 17. No tag is issued
-  while a fold is owed, because otherwise reads could time out faster than
-  that and the wait would grow with the tag count instead of the period.
-  Before the first fold holds the issue back, three ticks can bring ``P + 1``
-  reads each. Their last fold then comes ``P + 7`` cycles after its tick on
-  an idle link, and about ``1.19P + 10`` cycles after it on a link that
-  never idles, so the specification states ``P + 8`` and ``5P/4 + 16``. A
-  lookup in the tick's own cycle skips the tag, and from the next cycle a
-  lookup finds the read timed out.
+  therefore times out every tag in the cycle after the tick. A window of 32
+  tags with new timeouts is marked current, or later while other windows are
+  current, and the later windows become current once none is. The lowest
+  current window is chosen a cycle ahead, and when the drain register runs
+  empty all owed tags of that window move into it at once and leave it one a
+  cycle, the first fold five cycles after the tick. No cycle is lost between
+  windows or at the move from later to current. While a fold waits,
+  ``cpl_ready`` is low for at most 16 cycles in a row, so a link that never
+  idles still leaves 16 fold cycles in 17. No tag is issued while a fold is
+  owed, because otherwise reads could time out faster than that and the wait
+  would grow with the tag count instead of the period.
+- Fold bound. Before the first fold holds tag issue back, three ticks can
+  bring ``P + 1`` reads each, and after them a tick brings only the few
+  headers that were already on their way. A read then waits behind the reads
+  owed at its tick and, because the order is kept by window and not by tag,
+  behind reads of the next tick that land in windows captured before its
+  own, about ``2P + 2`` folds at most. The specification therefore states
+  ``2P + 16`` cycles on an idle link and ``9P/4 + 16`` on a link that never
+  idles. A probe of the tag pool in the timeout-fold bench, and in a copy of
+  it with busy links at P = 16 and 64, measured at most ``P + 5`` and
+  ``P + 25`` (run record "Timed-out read folds, the reset edge, and release
+  1.4"). A
+  tag-by-tag order would hold ``P + 8`` and ``5P/4 + 16``, but its class
+  bits cost about 1,200 cells, which the top's size limit of 54,000 cells
+  does not leave. A lookup in the tick's own cycle skips the tag, and from
+  the next cycle a lookup finds the read timed out.
 - Ring size. The block cannot see how far the host has read a ring, so it
   has no consumer index and does not check for overflow. The driver of the
   DMA read engine both posts the descriptors and consumes the entries, and it
