@@ -22,6 +22,18 @@ protocol models in ``model/`` and the layout runs, whose records are in
 Run status
 ----------
 
+Release 1.4 (commit 80bf58a) mends the fold of timed-out reads, the hold of
+``cpl_ready`` while folds wait and the ports in reset (cases RT-1 onwards),
+and runs the locked testbench's workload at the 500 ns round trip. Its ``make
+signoff`` from a clean clone gave SIGNOFF PASS at the slice and SIGNOFF OPEN
+at the top, whose only failing checks are the two rate goals at that round
+trip (58.95 and 58.91 bytes a cycle against 64), with flat timing at setup
++32.8 ps (SS) and hold +6.8 ps (FF). The clock skew steps fail on a mean
+insertion of 566.7 ps, the census targets on the slice's delay cells and 19
+constant registers of the top, and release 1.3's targets on the top's setup
+slack (+18.4 against +25 ps) and placed cells (76,779 against 74,833);
+``tb/pending`` lists them (run record "Timed-out read folds, the reset edge,
+and release 1.4"). Every unit bench passes, the tag pool's included.
 Release 1.3 (commit 728cb57) holds release 1.2's function and testbench,
 and clocks every register file port of the slices and both tag table banks
 through gates of their own (cases RG-1 onwards). Its ``make signoff`` from a
@@ -51,9 +63,8 @@ and hold repair, and release 1.1"). Release 1.0 (commit 1c4c3ba) holds the
 paced posts of the read scheduler (a692718, case SP-10) and passed in the
 same way (run record "Closure: throughput at every seed, the post rate, and
 release 1.0"). All twelve runs of the top's testbench pass in all five
-release runs' sign-off on the RTL and on both netlists. Every unit bench
-passes except the tag pool's, which is a listed miss (testbench notes,
-section Unit testbenches).
+release runs' sign-off on the RTL and on both netlists, as do those of
+release 1.4 with the workload at the longer round trip.
 
 First and second review of the plan
 -----------------------------------

@@ -8,19 +8,20 @@ partition ``crb_slice`` inside. It runs on ``core_clk`` alone at 1.0 GHz. The
 outline was fixed at RTL freeze (see the Cymophane-CRB plan, section
 Floorplan).
 
-Both levels pass the sign-off command on the layout of release 1.3 (run
-record "Gated register file clocks, and release 1.3", release run of commit
-728cb57), and flat timing across both levels meets in both modes at SS and
-FF. The register files and the top's memories have typical timing views only,
+On the layout of release 1.4 (run record "Timed-out read folds, the reset
+edge, and release 1.4", release run of commit 80bf58a) the slice passes the
+sign-off command, and the top passes every check but its two rate goals,
+which the sustained workload misses at the 500 ns round trip (see Known
+limits). Flat timing across both levels meets in both modes at SS and FF. The register files and the top's memories have typical timing views only,
 so timing and power figures that rest on them are estimates. Figures marked
 "release run" come from that run, and figures marked "hand-off run" from
-``make handoff`` and ``make check-handoff`` in the same clone of 728cb57,
-which read the views of that layout back (29 files, a manifest naming
-728cb57 with a clean tree, every read-back passing). Release 1.2 (cc2aaaa), its
+``make handoff`` and ``make check-handoff`` in the same clone of 80bf58a,
+which read the views of that layout back. Release 1.3 (728cb57), release 1.2 (cc2aaaa), its
 first cut (bb93219) and releases 1.1 (7ef564b) and 1.0 (1c4c3ba) had the
-same ports, budgets, outline and supplies, except that release 1.3 ties
-``rq_rd_hdr[97:96]`` to 0 (the low address bits of a dword-aligned read).
-Their own figures stand in their run records, "Memory clock gates, and
+same ports, budgets, outline and supplies, except that releases 1.3 and 1.4
+tie ``rq_rd_hdr[97:96]`` to 0 (the low address bits of a dword-aligned read).
+Their own figures stand in their run records, "Gated register file clocks,
+and release 1.3", "Memory clock gates, and
 release 1.2 at cc2aaaa", "Clock trees of both levels, and release 1.2", "Cell recovery:
 delay cells and hold repair, and release 1.1" and "Closure: throughput at
 every seed, the post rate, and release 1.0".
@@ -203,7 +204,7 @@ of the slice's timing view. The constraints set an uncertainty of 30 ps for
 setup and 8 ps for hold, and derate cells and wires by 5% early and late.
 
 .. list-table:: Clock at the top's pin (flat timing in the release run of
-   728cb57; pin capacitance from the hand-off run)
+   80bf58a; pin capacitance from the hand-off run)
    :header-rows: 1
 
    * - figure
@@ -211,48 +212,49 @@ setup and 8 ps for hold, and derate cells and wires by 5% early and late.
      - FF
    * - insertion from ``core_clk`` to the registers and memories, min to max
        (ps)
-     - 551.1 to 620.8
-     - 315.5 to 376.0
+     - 544.5 to 607.1
+     - 313.3 to 360.0
    * - mean insertion (ps)
-     - 572.0
-     - 335.6
+     - 566.7
+     - 331.4
    * - skew across both levels (ps), limit 100
-     - 69.7
-     - 60.5
+     - 62.5
+     - 46.7
    * - mean of the top's own registers and memories (ps)
-     - 577.9
-     - 336.1
+     - 578.3
+     - 332.9
    * - insertion at the slice clock pins (ps)
-     - 282.3 to 301.4
-     - 164.9 to 187.1
+     - 273.8 to 288.2
+     - 163.6 to 178.9
    * - insertion inside a slice, pin to registers and register files (ps)
-     - 266.9 to 289.6
-     - 149.0 to 172.1
+     - 270.1 to 291.2
+     - 151.7 to 173.5
    * - ``core_clk`` pin capacitance in the top's timing view (fF)
-     - 3.34 to 3.93
-     - 3.75 to 4.35
+     - 2.89 to 3.47
+     - 3.30 to 3.90
 
-The top's own registers and memories see the clock within 6 ps of the mean
-over both levels (5.8 ps after it at SS, 0.5 ps after it at FF), so the
+The top's own registers and memories see the clock within 12 ps of the mean
+over both levels (11.6 ps after it at SS, 1.5 ps after it at FF), so the
 port budgets in the per-mode SDC, which count from the register nearest the
-top's own mean as sign-off counts them, lie within 6 ps of those that flat
+top's own mean as sign-off counts them, lie within 12 ps of those that flat
 timing counts from the mean over both levels. Every memory of both levels is
 clocked through a clock gate of its own, which passes the clock only in the
 cycles that use it, and scan enable opens every gate.
 
 The port budgets count from the mean insertion, so at the pins the top's
-timing view shows a clock-to-output of 619.5 to 845.0 ps at SS and 357.9 to
-476.4 ps at FF, and a hold requirement at the inputs of up to 454.8 ps at SS
-and 266.3 ps at FF. The view's minimum period is 975.8 ps at SS (hand-off
-run). The root of the tree is a BUFx24. In this layout it stands 23.6 um
+timing view shows a clock-to-output of 617.0 to 821.9 ps at SS and 345.3 to
+466.5 ps at FF, and a hold requirement at the inputs of up to 427.3 ps at SS
+and 251.0 ps at FF. The view's minimum period is 957.0 ps at SS (hand-off
+run). The root of the tree is a BUFx24. In this layout it stands 16.9 um
 south of the pin, against 0.1 um in release 1.2, and the wire to it raises
-the load on the chip's clock driver from 2.27 to 3.93 fF at SS.
+the load on the chip's clock driver from 2.27 to 3.47 fF at SS.
 
-Against release 1.2 the mean insertion rose from 562.0 to 572.0 ps at SS and
-from 323.6 to 335.6 ps at FF, since each slice memory's gate and the buffer
+Against release 1.2 the mean insertion rose from 562.0 to 566.7 ps at SS and
+from 323.6 to 331.4 ps at FF, since each slice memory's gate and the buffer
 behind it add a stage and the slice's registers are delayed to match. The
-skew across both levels fell from 79.0 to 69.7 ps at SS and from 67.4 to
-60.5 ps at FF. Release 1.1 read 636.5 ps and 86.8 ps at SS.
+skew across both levels fell from 79.0 to 62.5 ps at SS and from 67.4 to
+46.7 ps at FF. Release 1.3 read 572.0 and 69.7 ps at SS, and release 1.1
+636.5 and 86.8 ps.
 
 Reset
 -----
@@ -342,17 +344,18 @@ at the top, since the two drops add.
    * - figure
      - value
    * - block power on the sustained workload
-     - 199.70 mW (release 1.2: 377.74 mW, release 1.1: 392.46 mW). Of it,
-       the four slices take 149.25 mW and the top's own cells and memories
-       50.45 mW. The slice's own sign-off reads 37.31 mW (release 1.2:
-       81.02 mW), 28.75 mW of it in its register files, since each register
-       file port is now clocked only when enabled. The memories' power
+     - 192.76 mW with reads answered 468 to 531 cycles after their post
+       (release 1.3: 199.70 mW at 368 to 431 cycles, release 1.2: 377.74 mW).
+       Of it, the four slices take 144.49 mW and the top's own cells and
+       memories 48.27 mW. The slice's own sign-off reads 36.12 mW (release
+       1.3: 37.31 mW), 29.21 mW of it in its register files, each of whose
+       ports is clocked only when enabled. The memories' power
        includes the specification's analysis powers added to their Liberty
        power
    * - drop inside a slice, VDD / VSS (limit 0.5%)
-     - 0.15% / 0.14% (0.1511% / 0.1360%, release 1.2: 0.3057% / 0.2899%)
+     - 0.15% / 0.14% (0.1509% / 0.1354%, release 1.2: 0.3057% / 0.2899%)
    * - drop at the top, VDD / VSS (limit 2.5%)
-     - 1.11% / 0.95% (1.1119% / 0.9487%, release 1.2: 2.4086% / 1.481%)
+     - 1.08% / 0.77% (1.0763% / 0.7697%, release 1.2: 2.4086% / 1.481%)
 
 The power rests on the memories' typical views and is an estimate.
 
@@ -377,7 +380,7 @@ Known limits
   read to the return of its credit, about the round trip plus 95 cycles. At
   the 500 ns round trip (468 to 531 cycles) the sustained workload reaches
   58.95 bytes per cycle on ``cpl_`` and 58.91 on ``rel_`` (workload run at seed
-  1, RTL of 728cb57).
+  1, release run of 80bf58a).
 - The block posts reads at two lines a cycle at most on average, so that a
   cold start does not leave lines queued for ``rel_`` (see the interface
   specification, section Throughput and latency). With it, and reads

@@ -615,7 +615,7 @@ random queue within each slice. With 4 KB descriptors at 64-byte aligned
 addresses and reads returned 468 to 531 cycles after their post (500 on
 average, out of order within that 64-cycle window), the steady state reaches
 58.95 bytes per cycle in (``cpl_``) and 58.91 out (``rel_``) in the workload
-run at seed 1 on the RTL of 728cb57.
+run at seed 1 in the release run of 80bf58a.
 
 The post rate of two lines a cycle sets how a cold start fills the reorder
 lines. At the header rate of eight lines a cycle, the first 512 lines are

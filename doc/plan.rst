@@ -472,7 +472,7 @@ Reorder lines against the round trip
   their post, and the 32 KB of reorder storage does not cover the 500 ns
   round trip at full rate. With reads returned 468 to 531 cycles after their
   post the workload run gives 58.95 bytes per cycle in and 58.91 out (seed 1,
-  RTL of 728cb57).
+  release run of 80bf58a).
 
 Start-up queue and the post rate
   At full link load the read scheduler runs out of lines in every slice at
