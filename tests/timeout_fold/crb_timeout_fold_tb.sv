@@ -400,6 +400,14 @@ module crb_timeout_fold_tb #(
     run_case("idle_p16", 1, 4, 0, 1);
     run_case("idle_p64", 4, 16, 0);
     run_case("busy_p32", 2, 8, 1);
+
+    // The other periods on each link; about as long again as the three above.
+    if ($test$plusargs("all")) begin
+      run_case("idle_p32", 2, 8, 0, 1);
+      run_case("busy_p16", 1, 4, 1);
+      run_case("busy_p16_eight", 1, 8, 1, 1);
+      run_case("busy_p64", 4, 16, 1);
+    end
     $display("FIGURE cycles %0d", cycle);
     if (model.errors == 0) $display("BENCH PASS");
     else begin
