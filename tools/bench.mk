@@ -95,12 +95,13 @@ tag-count: $(BENCH_BIN)
 PORT_PEERS   = $(filter-out tb/crb_tb.sv,$(BENCH_FILES))
 PORT_SECONDS = 600
 
-# $(call port_bench,RUN,TOP,BENCH,OPTIONS) builds and runs one bench, prints its verdict, and fails if it failed.
+# $(call port_bench,RUN,TOP,BENCH,OPTIONS,PLUSARGS) builds and runs one bench, prints its verdict, and fails if it
+# failed.
 port_bench = dir=$(BENCH_BUILD)/$(1); mkdir -p $$dir; \
     start=$$(date +%s%N); \
     if verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) $(4) \
         --top-module $(2) -Mdir $$dir/obj -o $(2) $(BENCH_RTL) $(PORT_PEERS) $(3) > $$dir/build.log 2>&1; then \
-        timeout $(PORT_SECONDS) $$dir/obj/$(2) > $$dir/run.log 2>&1; code=$$?; \
+        timeout $(PORT_SECONDS) $$dir/obj/$(2) $(5) > $$dir/run.log 2>&1; code=$$?; \
     else code=build; fi; \
     milliseconds=$$((($$(date +%s%N) - start) / 1000000)); \
     if [ "$$code" = 0 ] && grep -qx 'BENCH PASS' $$dir/run.log && ! grep -q '^ERROR' $$dir/run.log; then verdict=PASS; \
@@ -110,9 +111,12 @@ port_bench = dir=$(BENCH_BUILD)/$(1); mkdir -p $$dir; \
     grep -h '^ERROR' $$dir/run.log 2>/dev/null | head -10 | sed 's/^/    /'; \
     [ "$$verdict" = PASS ]
 
+# TIMEOUT_FOLD_CASES=+all adds the other periods on each link, which make signoff runs.
+TIMEOUT_FOLD_CASES =
+
 timeout-fold:
 	@status=0; for tags in 256 512; do \
-	    $(call port_bench,timeout_fold_$$tags,crb_timeout_fold_tb,tests/timeout_fold/crb_timeout_fold_tb.sv,-GNUM_TAGS=$$tags) \
+	    $(call port_bench,timeout_fold_$$tags,crb_timeout_fold_tb,tests/timeout_fold/crb_timeout_fold_tb.sv,-GNUM_TAGS=$$tags,$(TIMEOUT_FOLD_CASES)) \
 	    || status=1; \
 	done; exit $$status
 
