@@ -34,7 +34,7 @@ step "top sign-off" signoff run signoff/crb_top.toml -j 4 --record --out build/s
 # OWN CHECKS
 step "four-state reset" make reset-x
 step "memory clock gates" make memory-gate
-step "timeout folds" make timeout-fold
+step "timeout folds" make timeout-fold TIMEOUT_FOLD_CASES=+all
 step "ports in reset" make reset-ports
 step "tag census" make tag-count
 step "south pins" make check-pins
