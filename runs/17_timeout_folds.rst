@@ -208,7 +208,8 @@ What failed or went unchecked
   the top's registers sit 11.6 ps above the mean of all at SS against an aim of 5 ps; the slice holds 1,485 delay
   cells against 1,405 and the top 19 registers that hold a constant.
 - The fold bounds rest on the reasoning in the plan and on the benches' figures, not on a proof. No bench case puts
-  a skipped read into a chain of ticks or changes the period while reads are outstanding, and the busy cases at
-  P = 16 and 64 ran only in an uncommitted copy of the bench, with the probe.
+  a skipped read into a chain of ticks or changes the period while reads are outstanding. The bench's cases at idle
+  P = 32 and busy P = 16 and 64 (``+all``) joined ``make signoff`` after this run; on the release RTL they pass with
+  145, 86 and 288 cycles at 256 tags against bounds of 192, 116 and 368.
 - The probe that counted cycles from tick to fold was bound into the tag pool in the build folder and is not
   committed; the committed benches check the bound at the ports.
