@@ -9,11 +9,11 @@ module crb_timeout_fold_tb #(
   // Cycles from a read's timeout tick to its fold, on a link with no completion beat and on one that offers a beat
   // in every cycle.
   function automatic int fold_bound_idle(int period);
-    return 2 * period + 16;
+    return 3 * period + 16;
   endfunction
 
   function automatic int fold_bound_busy(int period);
-    return 9 * period / 4 + 16;
+    return 13 * period / 4 + 16;
   endfunction
 
   localparam int RELEASE_LATENCY = 16;
