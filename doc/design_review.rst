@@ -8,7 +8,7 @@ and power plans, and the design's hazards. Cases SP-1 to SP-10 come from a
 review of the same kind of the specification's later changes, and MF-1 to
 MF-6 are the findings of the protocol models. MG-1 to MG-3 and RG-1 to
 RG-6 come from reviews of the memories' clock gates in releases 1.2 and 1.3,
-and RT-1 to RT-6 from the review of the timeout folds and the reset edge.
+and RT-1 to RT-7 from two reviews of the timeout folds and the reset edge.
 A fix stands in the
 Cymophane-CRB interface specification or in the Cymophane-CRB plan unless its
 case says otherwise.
@@ -704,8 +704,8 @@ figures at the 500 ns round trip, and found these cases.
        the move from later to current windows. The order is kept by window,
        since tag-by-tag classes did not fit the top's size limit, so a read
        can also wait behind the next tick's reads in earlier windows. The
-       specification states ``2P + 16`` and ``9P/4 + 16``, and the plan
-       derives them (section Protocol decisions, Fold bound).
+       specification states ``3P + 16`` and ``13P/4 + 16`` (case RT-7), and
+       the plan derives them (section Protocol decisions, Fold bound).
      - ``tests/timeout_fold`` at P = 16, 32 and 64, which has no case with a
        skip in the chain.
    * - RT-4. A read whose completion is still in progress at the next tick
@@ -728,6 +728,23 @@ figures at the 500 ns round trip, and found these cases.
      - The plan says so. The trace is not kept, so the row that carries the
        difference is not known.
      - None.
+   * - RT-7. A second review of the order by window, with a cycle model of
+       the plan's fold queue, placed the reads of a three-tick chain at
+       P = 16 against the order: tick 100 times out tags 0 to 14, 32 and 255,
+       tick 116 tags 33 to 48 and tick 132 tags 239 to 254. Window 1 is moved
+       with tag 32 and the 16 reads of tick 116, and window 7 with tag 255 and
+       the 16 reads of tick 132 below it, so tag 255 is folded 53 cycles after
+       its tick, against the stated ``2P + 16`` = 48. At P = 32 on a busy link
+       the same kind of case reached 105 against 88.
+     - serious for the specification
+     - The bound rests on the whole chain, not on the order: no tag is issued
+       while a fold is owed, so at most ``3P + 1`` reads and the headers on
+       their way can time out before the chain is folded. The specification
+       states ``3P + 16`` and ``13P/4 + 16``. The model's worst cases (53 and
+       56 at P = 16, 99 and 105 at P = 32) lie within them.
+     - ``tests/timeout_fold`` holds the new bounds. No bench case places tags
+       against the order, since the tag pool issues tags in the order in
+       which its scanner finds them free.
 
 The review found no fault in the remaining points: tick order of the folds,
 the end of a chain once the issue pause takes hold, no starvation, the
@@ -737,5 +754,10 @@ slot figures at the 500 ns round trip. Two points it could not settle from
 the documents are left to the layout: the place of the internal reset
 register, whose path from the pin has 0.5 ns, and the path from the pin
 register to the slice reset registers, up to about 360 um at ``u_slice3``.
-The release run's timing at both levels judges both.
+The release run's timing at both levels judges both. The second review, of
+the order by window, found RT-7 and no other fault: the per-tick count of
+``P + 1``, reads held by ``rq_rd_ready``, promotion of later windows without
+starvation, and a read that times out when its window is already moved all
+held, and a timeout in the cycle in which its window moves marks the window
+again.
 

@@ -275,8 +275,8 @@ none of its completions in progress, unless a completion ends it first.
 
 The timed-out reads are folded with an error one at a time, in cycles with no
 completion beat, and no tag is issued while a fold is owed. While ticks come
-``P`` apart a read is folded within ``2P + 16`` cycles of its tick while
-``cpl_`` offers no beat, and within ``9P/4 + 16`` cycles when ``cpl_`` offers
+``P`` apart a read is folded within ``3P + 16`` cycles of its tick while
+``cpl_`` offers no beat, and within ``13P/4 + 16`` cycles when ``cpl_`` offers
 a beat in every cycle, since one cycle in 17 then goes to the link. A ``COMMAND.QUARANTINE_RELEASE`` or a new ``CPL_TIMEOUT``
 can put the reads of a longer interval on one tick, and their folds still
 take a cycle each. The tag goes into quarantine at age 0 when its fold is

@@ -1073,21 +1073,25 @@ it.
   idles still leaves 16 fold cycles in 17. No tag is issued while a fold is
   owed, because otherwise reads could time out faster than that and the wait
   would grow with the tag count instead of the period.
-- Fold bound. Before the first fold holds tag issue back, three ticks can
-  bring ``P + 1`` reads each, and after them a tick brings only the few
-  headers that were already on their way. A read then waits behind the reads
-  owed at its tick and, because the order is kept by window and not by tag,
-  behind reads of the next tick that land in windows captured before its
-  own, about ``2P + 2`` folds at most. The specification therefore states
-  ``2P + 16`` cycles on an idle link and ``9P/4 + 16`` on a link that never
-  idles. A probe of the tag pool in the timeout-fold bench, and in a copy of
-  it with busy links at P = 16 and 64, measured at most ``P + 5`` and
-  ``P + 25`` (run record "Timed-out read folds, the reset edge, and release
-  1.4"). A
-  tag-by-tag order would hold ``P + 8`` and ``5P/4 + 16``, but its class
-  bits cost about 1,200 cells, which the top's size limit of 54,000 cells
-  does not leave. A lookup in the tick's own cycle skips the tag, and from
-  the next cycle a lookup finds the read timed out.
+- Fold bound. No tag is issued while a fold is owed, so once folds are owed
+  only the reads accepted before that can still time out: those of the
+  three ticks whose periods had ended, ``3P + 1`` at most (the ``P`` of each
+  period and one read that a tick skipped), and the few headers already on
+  their way. The folds run one a cycle from five cycles after the first of
+  these ticks until all are done, so no read waits longer than the whole
+  chain, about ``3P + 10`` cycles after its tick on an idle link and 17/16 of
+  that on a link that never idles. The order by window does not shorten
+  this bound, since a window captured ahead of a read's own can take the
+  next ticks' reads with it. The specification therefore states ``3P + 16``
+  and ``13P/4 + 16``. A probe of the tag pool in the timeout-fold bench, and
+  in a copy of it with busy links at P = 16 and 64, measured at most
+  ``P + 5`` and ``P + 25`` (run record "Timed-out read folds, the reset
+  edge, and release 1.4"), and a cycle model with tags placed against the
+  order reached 53 cycles at P = 16 and 105 at P = 32 (design review, RT-7).
+  A tag-by-tag order would hold about ``P + 8`` and ``5P/4 + 16``, but its
+  class bits cost about 1,200 cells, which the top's size limit of 54,000
+  cells does not leave. A lookup in the tick's own cycle skips the tag, and
+  from the next cycle a lookup finds the read timed out.
 - Ring size. The block cannot see how far the host has read a ring, so it
   has no consumer index and does not check for overflow. The driver of the
   DMA read engine both posts the descriptors and consumes the entries, and it

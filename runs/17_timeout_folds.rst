@@ -83,10 +83,12 @@ Storing the stamps inverted changed nothing (11,329). 64359d6 keeps the parallel
 later, and takes every owed tag of the chosen window into the drain less the one in the timeout register and the
 one leaving the drain, so no tag carries a capture mark. The next window is chosen a cycle ahead, also at the move
 from later to current, so no cycle is lost. A read can now wait behind the next tick's reads in windows captured
-before its own, so the specification states ``2P + 16`` cycles on an idle link and ``9P/4 + 16`` on a busy one
-(plan, section Protocol decisions).
+before its own. The release run's bench held ``2P + 16`` cycles on an idle link and ``9P/4 + 16`` on a busy one. A
+second review then built cases with a cycle model in which a read waits behind nearly the whole chain of three
+ticks (53 cycles at P = 16, 105 at P = 32 busy, design review RT-7), so the specification now states the chain's
+bound, ``3P + 16`` and ``13P/4 + 16`` (plan, section Protocol decisions), and the bench holds those.
 
-.. list-table:: Worst cycles from header to error line in ``tests/timeout_fold`` (bound on 64359d6)
+.. list-table:: Worst cycles from header to error line in ``tests/timeout_fold`` (the specification's bound now)
    :header-rows: 1
 
    * - RTL, tags
@@ -102,13 +104,13 @@ before its own, so the specification states ``2P + 16`` cycles on an idle link a
      - 954
      - 1,404
    * - 64359d6, 256
-     - 83 (112)
-     - 270 (352)
-     - 149 (200)
+     - 83 (128)
+     - 270 (416)
+     - 149 (232)
    * - 64359d6, 512
-     - 83 (112)
-     - 273 (352)
-     - 152 (200)
+     - 83 (128)
+     - 273 (416)
+     - 152 (232)
 
 The probe on 64359d6 read at most P + 5 cycles from tick to fold on an idle link and P + 15 on the busy case at
 P = 32, and P + 25 in a copy of the bench with busy links at P = 16 and 64. The tag pool's unit bench, which runs
@@ -210,6 +212,6 @@ What failed or went unchecked
 - The fold bounds rest on the reasoning in the plan and on the benches' figures, not on a proof. No bench case puts
   a skipped read into a chain of ticks or changes the period while reads are outstanding. The bench's cases at idle
   P = 32 and busy P = 16 and 64 (``+all``) joined ``make signoff`` after this run; on the release RTL they pass with
-  145, 86 and 288 cycles at 256 tags against bounds of 192, 116 and 368.
+  145, 86 and 288 cycles at 256 tags against bounds of 224, 132 and 432.
 - The probe that counted cycles from tick to fold was bound into the tag pool in the build folder and is not
   committed; the committed benches check the bound at the ports.
