@@ -135,7 +135,7 @@ module crb_cpl_steer #(
   // TIMEOUT INJECTION
   // A timed-out read is folded in a cycle with no beat in the pin register.
   // The ready output stays low while a fold is offered, for at most 16
-  // cycles in a row, so that folds run one a cycle on a busy link.
+  // cycles in a row, which leaves 16 fold cycles in 17 on a busy link.
   logic [4:0] low_run;
 
   assign inject       = !pin_valid && timeout_valid;
