@@ -380,7 +380,8 @@ Known limits
   read to the return of its credit, about the round trip plus 95 cycles. At
   the 500 ns round trip (468 to 531 cycles) the sustained workload reaches
   58.95 bytes per cycle on ``cpl_`` and 58.91 on ``rel_`` (workload run at seed
-  1, release run of 80bf58a).
+  1, release run of 80bf58a). No design with 512 reorder lines reaches the full rate
+  there (see the Cymophane-CRB plan, section Best rate of any design at that round trip).
 - The block posts reads at two lines a cycle at most on average, so that a
   cold start does not leave lines queued for ``rel_`` (see the interface
   specification, section Throughput and latency). With it, and reads

@@ -615,7 +615,9 @@ random queue within each slice. With 4 KB descriptors at 64-byte aligned
 addresses and reads returned 468 to 531 cycles after their post (500 on
 average, out of order within that 64-cycle window), the steady state reaches
 58.95 bytes per cycle in (``cpl_``) and 58.91 out (``rel_``) in the workload
-run at seed 1 in the release run of 80bf58a.
+run at seed 1 in the release run of 80bf58a. No block that posts a read only
+with room for its lines reaches the full rate at that round trip with 512
+lines (Cymophane-CRB plan, section Best rate of any design at that round trip).
 
 The post rate of two lines a cycle sets how a cold start fills the reorder
 lines. At the header rate of eight lines a cycle, the first 512 lines are

@@ -474,6 +474,23 @@ Reorder lines against the round trip
   post the workload run gives 58.95 bytes per cycle in and 58.91 out (seed 1,
   release run of 80bf58a).
 
+Best rate of any design at that round trip
+  A read is posted only with room for all of its completions, because a
+  completion beat held back for want of a line can stand on the link ahead of
+  the completions that would free it. ``model/rate_bound.py`` (``make
+  rate-bound``) plays the workload's host against a block that does better
+  than ours at every step. It posts a read in any cycle to the slice with the
+  most free lines, frees a line in the cycle of its beat once the lines ahead
+  of it in its descriptor are out, and keeps no order between descriptors.
+  Over cycles 10,000 to 40,000 at seeds 1 to 5 it reaches at most 61.16 bytes
+  per cycle with 512-byte reads and 62.12 with 64-byte reads at the host's
+  delay of 466 cycles, and the full rate only up to a delay of about 411
+  cycles, against 383 for our design (``make round-trip``). The reorder wait
+  sets the gap, since a line waits for the latest read ahead of it in its
+  descriptor, which the host returns up to 63 cycles after the earliest. The
+  rate of 64 bytes per cycle at the 500 ns round trip is therefore out of
+  reach of 512 reorder lines, whatever the design.
+
 Start-up queue and the post rate
   At full link load the read scheduler runs out of lines in every slice at
   once in most cycles, so the lines in use stay at 512. The lines that have

@@ -8,7 +8,7 @@ MODEL_THREADS    ?= 4
 MODEL_TIME_LIMIT ?= 300
 MODEL_RUNS        = $(MODEL_NAMES:%=model-%)
 
-.PHONY: model $(MODEL_RUNS)
+.PHONY: model rate-bound $(MODEL_RUNS)
 
 model: $(MODEL_RUNS)
 
@@ -30,5 +30,9 @@ $(MODEL_RUNS): model-%: $(MODEL_DIR)/%.m
 	  echo "model $*: FAIL (exit $$status, $$seconds s), see $(MODEL_BUILD)/$*.log"; exit 1; \
 	fi; \
 	echo "model $*: PASS in $$seconds s"
+
+# Best rate of any block with the 512 reorder lines against the workload's host, five seeds.
+rate-bound:
+	python3 $(MODEL_DIR)/rate_bound.py --seeds 5
 
 .DEFAULT_GOAL := $(MODEL_SAVED_GOAL)
