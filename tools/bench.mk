@@ -11,7 +11,7 @@ BENCH_RUNS    = $(shell jq -r '.bench.plusargs[] | gsub(" "; ",")' design.json)
 BENCH_BIN     = $(BENCH_BUILD)/obj/crb_tb
 
 .PHONY: bench bench-build reset-x reset-x-fixed memory-gate memory-gate-open tag-count timeout-fold reset-ports \
-        unit-bench
+        unit-bench survivors
 
 bench-build: $(BENCH_BIN)
 
@@ -166,3 +166,8 @@ unit-bench:
 	    printf '%-20s %4d.%02d s  %s\n' $$bench $$((milliseconds / 1000)) $$((milliseconds % 1000 / 10)) "$$verdict"; \
 	    grep -h '^ERROR' $$log | head -5 | sed 's/^/    /'; \
 	done; exit $$status
+
+# SURVIVING MUTANTS
+# The read scheduler's round robin while every slice has reads waiting (tests/survivors).
+survivors:
+	@$(call port_bench,survivors,crb_survivors_tb,tests/survivors/crb_survivors_tb.sv,)
