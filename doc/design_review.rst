@@ -685,7 +685,10 @@ figures at the 500 ns round trip, and found these cases.
        P apart, and says that a release or a new ``CPL_TIMEOUT`` can put a
        longer interval's reads on one tick. The release keeps its restart,
        since software uses it when no completion can be on its way.
-     - None; no bench case changes the period while reads are outstanding.
+     - ``tests/timeout_fold``, cases ``release_restart`` and
+       ``period_change_4_to_1`` and ``period_change_1_to_4``, which check
+       the stated bounds after the change and print the figure of the reads
+       that it catches.
    * - RT-2. The plan times a tag out in the cycle after the tick and did not
        say which wins there: a completion looked up then would, under the
        same-cycle rule, keep a read at age 3 that no later tick times out.

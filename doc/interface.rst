@@ -396,7 +396,9 @@ every beat. A descriptor with a bad length releases no beat.
 The four slices share ``rel_`` beat by beat, so beats of descriptors of
 different slices interleave. The beats of one descriptor stay in order, and a
 descriptor's beats are never interleaved with those of another descriptor of
-the same slice. The order among slices is free.
+the same slice. The slices are served round robin by beat, so at most three
+beats of other slices leave ahead of a beat that a slice has waiting. Which
+slice goes first is free.
 
 Completion entries and rings
 ----------------------------

@@ -29,6 +29,7 @@ step "top lock, design, bench, coverage, mutants" signoff run signoff/crb_top.to
 step "unit benches" make unit-bench
 step "timeout folds" make timeout-fold
 step "ports in reset" make reset-ports
+step "read scheduler round robin" make survivors
 
 # SLICE FLOW TO GLOBAL PLACEMENT
 step "slice flow and constraint checks" make ci-flow

@@ -36,6 +36,7 @@ step "four-state reset" make reset-x
 step "memory clock gates" make memory-gate
 step "timeout folds" make timeout-fold TIMEOUT_FOLD_CASES=+all
 step "ports in reset" make reset-ports
+step "read scheduler round robin" make survivors
 step "tag census" make tag-count
 step "south pins" make check-pins
 step "slice row and channels" make check-slice-row
