@@ -2,6 +2,7 @@ include tools/tools.mk
 -include model/model.mk
 include tools/bench.mk
 include tools/round_trip.mk
+include tools/same_edge.mk
 
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow

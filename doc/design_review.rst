@@ -587,7 +587,10 @@ the constant outputs, and found these cases.
        short, errors and stall at seeds 1 to 3) passed on copies of the
        register file models that return the new word, or unknown bits under
        the write mask, with 1 to 37 such reads a run, all in the bitmap
-       memory. No committed check runs the design with such a model.
+       memory. ``tests/same_edge`` (``make same-edge``) now runs every run
+       of the top-level testbench with such models. It meets 78 such reads,
+       all in the bitmap memory, and passes; no run reads a reorder line or
+       a state slot at the edge that writes it.
    * - RG-4. Release 1.2 kept the tag table banks on a free clock because
        their read data starts the line gate's enable path (240 ps
        clock-to-output and seven levels), which missed by 0.2 ps when that

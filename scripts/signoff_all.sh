@@ -37,6 +37,7 @@ step "memory clock gates" make memory-gate
 step "timeout folds" make timeout-fold TIMEOUT_FOLD_CASES=+all
 step "ports in reset" make reset-ports
 step "read scheduler round robin" make survivors
+step "same-edge register file reads" make same-edge
 step "tag census" make tag-count
 step "south pins" make check-pins
 step "slice row and channels" make check-slice-row
