@@ -627,8 +627,11 @@ the constant outputs, and found these cases.
        should say so. The gates' enables cannot be observed by scan, since a
        gated clock reaches only a macro.
      - ``tests/memory_gate`` holds the test enable high for 200 cycles on
-       the RTL wrappers. The scan shift simulation checks only the chains. No
-       check covers the test enable in a netlist.
+       the RTL wrappers. The scan shift simulation of the stitched netlists
+       also requires every memory clock pin to rise at each shift edge. It
+       passes on the release 1.4 netlists (20 pins in the slice, 87 at the
+       top) and fails on copies whose memory gates have the test enable tied
+       low.
    * - RG-6. The plan says that the registers that only ever loaded a
        constant under an enable are gone. The cell census still finds 20 at
        the top, which carry tag bit 8, the tag pool's bank bit or status bit

@@ -384,7 +384,10 @@ timing and clock skew"). At the top each of the 16 chains starts in the west
 region, runs through ``u_slice0`` to ``u_slice3`` with a lockup latch at
 each boundary, and ends in the west region again. The scan shift check
 passes through all 16 (run record "Release: RTL freeze and make signoff from
-a clean checkout").
+a clean checkout"). The same simulation requires every memory clock pin to
+rise at each shift edge, because the test enable opens every memory gate in
+mode ``shift``. On the routed netlists of release 1.4 all 20 pins of the slice
+and all 87 of the top did (``tests/scan``).
 
 Interfaces and budgets
 ----------------------
@@ -1023,7 +1026,8 @@ Verification and sign-off
   Its runs are selected by ``+test=NAME`` and are listed against the review
   cases in the design review.
 - The sign-off command judges each level against the specification's limits.
-- Our own scripts cover the scan shift simulation through every chain, the
+- Our own scripts cover the scan shift simulation through every chain, with
+  every memory clock pin rising at each shift edge, the
   four-state simulation in which no control output is unknown after reset,
   flat timing and skew across both levels with extracted parasitics, the
   south pin order against the pin list, channel widths, slice origins on the

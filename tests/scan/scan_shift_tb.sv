@@ -1,4 +1,5 @@
-// Scan shift testbench: a walking one and a random pattern through every chain of a stitched netlist.
+// Scan shift testbench: a walking one and a random pattern through every chain of a stitched netlist, with every
+// memory clock pin required to rise at each shift edge.
 `ifndef SCAN_TOP
 `define SCAN_TOP crb_slice
 `endif
@@ -24,6 +25,113 @@ module scan_shift_tb;
   );
 
   always #(PERIOD / 2) core_clk = ~core_clk;
+
+  // MACRO CLOCK PINS
+  // scripts/sim/scan_shift writes the include into its work folder. It declares MACRO_PINS, MACRO_SLOTS (at least 1),
+  // macro_clock (each memory clock pin by hierarchical reference), macro_pin_name and macro_pin_class.
+  `include "macro_clocks.svh"
+
+  int shift_edges = 0;
+  int macro_rises  [MACRO_SLOTS];
+  int macro_missed [MACRO_SLOTS];
+  int macro_first  [MACRO_SLOTS];
+
+  for (genvar p = 0; p < MACRO_PINS; p++) begin : g_macro_clock
+    always @(posedge macro_clock[p]) begin
+      if (scan_en === 1'b1 && macro_clock[p] === 1'b1) begin
+        macro_rises[p]++;
+      end
+    end
+  end
+
+  // The kit's gate latches ENA | SE while CLK is low, and scan_en is 1 from time 0 with the clock low until 5 ns, so
+  // the first shift edge already passes. No edge is excused.
+  initial begin
+    int  counted [MACRO_SLOTS];
+    bit  low     [MACRO_SLOTS];
+    #1ns;
+    for (int p = 0; p < MACRO_PINS; p++) begin
+      low[p] = macro_clock[p] === 1'b0;
+    end
+    forever begin
+      @(posedge core_clk);
+      if (scan_en !== 1'b1) begin
+        continue;
+      end
+      shift_edges++;
+      #1ns;
+      for (int p = 0; p < MACRO_PINS; p++) begin
+        if (!low[p] || macro_clock[p] !== 1'b1 || macro_rises[p] != counted[p] + 1) begin
+          macro_missed[p]++;
+          if (macro_first[p] == 0) begin
+            macro_first[p] = shift_edges;
+          end
+        end
+        counted[p] = macro_rises[p];
+      end
+      @(negedge core_clk);
+      #1ns;
+      for (int p = 0; p < MACRO_PINS; p++) begin
+        low[p] = macro_clock[p] === 1'b0;
+      end
+    end
+  end
+
+  // One line per macro type and clock pin, then the first pins that missed an edge.
+  task automatic report_macro_clocks();
+    string classes [$];
+    string missed_list = "";
+    int    missed_pins = 0;
+    if (MACRO_PINS == 0) begin
+      $error("macro clocks FAIL: no memory macro listed");
+      return;
+    end
+    for (int p = 0; p < MACRO_PINS; p++) begin
+      if (!(macro_pin_class[p] inside {classes})) begin
+        classes.push_back(macro_pin_class[p]);
+      end
+    end
+    foreach (classes[k]) begin
+      int pins = 0;
+      int fewest = -1;
+      int most = 0;
+      int missed = 0;
+      for (int p = 0; p < MACRO_PINS; p++) begin
+        if (macro_pin_class[p] != classes[k]) begin
+          continue;
+        end
+        pins++;
+        if (fewest < 0 || macro_rises[p] < fewest) begin
+          fewest = macro_rises[p];
+        end
+        if (macro_rises[p] > most) begin
+          most = macro_rises[p];
+        end
+        if (macro_missed[p] > 0) begin
+          missed++;
+        end
+      end
+      $display("macro clocks %s pins %0d edges %0d rose %0d to %0d missed %0d", classes[k], pins, shift_edges,
+               fewest, most, missed);
+    end
+    for (int p = 0; p < MACRO_PINS; p++) begin
+      if (macro_missed[p] > 0) begin
+        if (missed_pins < 4) begin
+          missed_list = {missed_list, missed_pins > 0 ? ", " : "",
+                         $sformatf("%s (missed %0d of %0d edges, first at edge %0d)", macro_pin_name[p],
+                                   macro_missed[p], shift_edges, macro_first[p])};
+        end
+        missed_pins++;
+      end
+    end
+    if (shift_edges == 0) begin
+      $error("macro clocks FAIL: no shift edge counted");
+    end else if (missed_pins > 0) begin
+      $error("macro clocks FAIL: %0d of %0d pins missed shift edges: %s", missed_pins, MACRO_PINS, missed_list);
+    end else begin
+      $display("macro clocks PASS");
+    end
+  endtask
 
   int          expected_length [CHAINS];
   int          expected_invert [CHAINS];
@@ -122,6 +230,7 @@ module scan_shift_tb;
     end else begin
       $error("scan shift FAIL: %0d errors", errors);
     end
+    report_macro_clocks();
     $finish;
   end
 
