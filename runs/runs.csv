@@ -126,3 +126,5 @@ run,block,stage,setup_worst_slack_ps,setup_tns_ps,hold_worst_slack_ps,overflow,d
 17_timeout_folds,crb_slice,signoff,74.5,0.0,8.2,not recorded,0,3925.3,release 1.4: make signoff from a clean clone of 80bf58a; SIGNOFF PASS; 28 checks; the slice RTL of release 1.3 and the same sign-off timing and area; 23709 placed and 1485 delay cells; 36.12 mW at the 500 ns round trip; drop 0.1509/0.1354%
 17_timeout_folds,crb_top,signoff,18.4,0.0,6.1,84,0,12787.4,release 1.4: make signoff from a clean clone of 80bf58a; SIGNOFF OPEN; 28 checks passed and the two rate goals open (58.95/58.91 bytes a cycle at reads answered 468 to 531 cycles after their post); 18 of 22 steps (both clock skew steps and the census and release targets failed); flat setup +32.8 ps at SS and hold +6.8 ps at FF; flat skew 62.5/46.7 ps; insertion 566.7 ps; 192.76 mW; drop 1.0763/0.7697%; 53373 synthesized and 76779 placed cells; 8433 delay cells
 17_timeout_folds,crb_top,handoff,32.8,0.0,6.8,84,0,12787.4,make handoff and check-handoff in the release clone of 80bf58a; flat figures; 29 files; manifest at 80bf58a with a clean tree; every read-back passes
+18_rate_bound_and_checks,crb_slice,signoff,74.5,0.0,8.2,not recorded,0,3925.3,make signoff from a clean clone of 8a62761 (RTL and flow of 80bf58a); SIGNOFF PASS; 28 checks; routed DEF byte-identical to release 1.4
+18_rate_bound_and_checks,crb_top,signoff,18.4,0.0,6.1,84,0,12787.4,make signoff from a clean clone of 8a62761 (RTL and flow of 80bf58a); SIGNOFF OPEN; 28 checks passed and the two rate goals open (58.95/58.91); 20 of 24 steps (both clock skew steps and the census and release targets failed); flat +32.8/+6.8 ps; routed DEF byte-identical to release 1.4
